@@ -1,0 +1,617 @@
+==============================
+Verden-SRA block specification
+==============================
+
+Verden-SRA is one slice of the back-end of the cryo-EM counting camera. The back-end carries 32 slices, one for each
+128-column band of the 4,096 x 4,096 counting sensor, which runs at 500 frames/s. A slice takes the centroided
+electron events of its band from the front end, counts them into a grid oversampled four times in each direction, and
+turns each finished strip of that grid into physical pixels by Fourier cropping. The cropping is a row pass and a
+column pass, each equivalent to a 16 x 64 tap matrix applied to 64-point vectors. The pixels go to the fraction
+accumulator. The block is hardened flat on ASAP7 as the single level ``verden_sra``, with ten SRAM macros.
+
+The behaviour at the ports and registers is specified in the Verden-SRA interface specification. This document covers
+the internal design, the arithmetic in hardware, the memories, clocking, floorplan, power grid, DFT and the
+verification plan.
+
+
+Rates and clock
+===============
+
+The core clock follows from the sensor band. The row pass takes four grid points a cycle, and a strip must pass
+through it in the time the sensor takes to deliver the next strip.
+
+============================  ================  =================================================
+Quantity                      Value             Derivation
+============================  ================  =================================================
+Grid columns per slice        512               128 sensor columns at 4x
+Grid rows per strip           64                16 sensor rows at 4x
+Grid points per strip         32,768            64 x 512
+Strip period                  7.8125 us         16 rows / (4,096 rows x 500 frames/s)
+Row-pass cycles per strip     8,192             32,768 points at 4 per cycle
+Lowest clock that keeps pace  1.049 GHz         8,192 cycles in 7.8125 us
+clk_core                      1.1 GHz (909 ps)  1.049 GHz plus 5% for strip turnaround
+Strip period at 909 ps        8,594 cycles      7.8125 us / 909 ps
+Cycles a strip may take       8,590             requirement, a few cycles inside the strip period
+============================  ================  =================================================
+
+The 8,590-cycle limit leaves 398 cycles above the 8,192 that the row pass needs. They pay for the eight tile
+hand-overs in the transpose and the hand-over between the two strip buffers (see Throughput).
+
+clk_fabric runs at 400 MHz (2.5 ns) and is asynchronous to clk_core. It carries only the AHB-Lite slave.
+
+
+Sizes
+=====
+
+===============  =================================  =========================================
+Item             Size                               Derivation
+===============  =================================  =========================================
+Strip            64 x 512 grid points               4-bit counts, 131,072 bits
+Strip buffer     4 banks of 256 x 128 bits          131,072 bits, one strip
+Bank b           grid rows with r[1:0] = b          16 rows x 512 columns, 32 counts per word
+Tile             TILE x TILE = 64 x 64 grid points  tile t holds grid columns 64t to 64t+63
+Tiles per strip  8                                  512 / 64
+Pixels per tile  16 x 16                            TILE / 4 in each direction
+Transpose tile   64 x 256 bits                      64 rows of sixteen 16-bit row-pass values
+===============  =================================  =========================================
+
+TILE is the sizing parameter, a power of two from 32 to 64, with 64 as the default and the only value that is built.
+It sets the ring length (TILE slots), the number of row-pass products (TILE a cycle) and the outputs per vector (TILE
+/ 4). Throughput stays at four grid points a cycle either way. At TILE = 32 a strip holds two rows of 16 tiles, which
+are processed in raster order, each giving 8 x 8 pixels, and the passes use taps T[0] to T[31]. The RTL must stay
+correct at 32 so that trial synthesis can use it. The rest of this document and the interface specification assume
+TILE = 64.
+
+
+Units and hierarchy
+===================
+
+Events enter on the west edge and are scattered into the accumulating strip buffer. The other strip buffer is read
+tile by tile through the row pass, the transpose memories and the column pass to the east edge. Each stage is
+valid/ready or stalls as a whole, so back-pressure from ``pix_ready`` reaches ``evt_ready`` and nothing is dropped.
+
+============  ==============  ======================================================================================
+Instance      Module          Contents
+============  ==============  ======================================================================================
+u_reset       sra_reset_sync  core reset synchronizer, outputs ``rst_port`` and ``rst_logic``
+u_accumulate  sra_accumulate  sra_ingress, sra_scatter, sra_strip_buffer with eight sra_sram_256x128, sra_row_reader
+u_transform   sra_transform   sra_row_pass, sra_transpose with two sra_sram_64x256, sra_col_pass, sra_output
+u_ahb         sra_ahb_regs    AHB-Lite slave, decode, ID, GEOMETRY and STATUS, error responses, wait states
+u_cdc         sra_reg_cdc     four-phase request and acknowledge into clk_core
+u_core_regs   sra_core_regs   core-side decode, with u_taps (sra_tap_table) and u_counters (sra_counters)
+============  ==============  ======================================================================================
+
+SRAMs, clock gates and synchronizers are used only through their wrappers: sra_sram_256x128 (fakeram_256x128),
+sra_sram_64x256 (fakeram7_64x256), sra_clock_gate (the kit ICG cell), sra_sync and sra_reset_sync.
+
+
+Ingress and scatter
+===================
+
+Address map
+-----------
+
+A strip buffer is four banks chosen by grid row bits r[1:0]. Within bank b the word address is {r[5:2], c[8:5]} (8
+bits), and c[4:0] selects the nibble, bits 4c[4:0]+3 to 4c[4:0] of the 128-bit word. Choosing the bank from low
+address bits spreads a run of neighbouring rows over all four macros, in the way a cache splits itself into sub-banks
+selected by address bits (*Cache Management*, section *Cache Organization*). Each macro is single ported and has no
+write mask, so a bank does one access a cycle and each write-back replaces the whole word.
+
+Lane timing
+-----------
+
+Each event is accepted into the ingress register, which also holds the buffer bit ``cur`` at acceptance. Bank b has
+one lane, shared by buffers A and B. The lane holds a wait queue and a write stage W. The macro's read data is
+registered inside the macro, and the read data, the forward select and the saturating increment drive the write pins
+of the same macro with no register between. An event without a conflict goes as follows.
+
+=============  =======================================================================================================
+clk_core edge  Action
+=============  =======================================================================================================
+0              The event is captured in the ingress register.
+1              The event is the candidate of its lane and W is empty, so the macro reads its word and the event enters
+               W.
+1 + 218 ps     ``rd_out`` is valid. The nibble is incremented (saturating at 15) and the word drives ``wd_in`` with
+               ``we_in`` high.
+2              The word is written. W is empty again unless another event entered it at this edge.
+=============  =======================================================================================================
+
+The candidate of lane b is the head of its wait queue, or else the event in the ingress register if it is for bank b.
+At each edge the candidate enters W under one of two conditions:
+
+* W is empty. The macro reads the candidate's word at this edge.
+* W holds the same word with the same buffer bit. The macro does not read. The candidate captures W's write data
+  (``wd_in``) into the lane's forward register at this edge and later increments that instead of ``rd_out``.
+
+Otherwise the candidate waits, because a read may not share an edge with a write-back to the same macro. An event in
+the ingress register that does not enter W joins the tail of its lane's queue. A run of events on different words of
+one bank therefore proceeds at one event every two cycles, and back-to-back events on one word go at one a cycle and
+both count. The compare includes the buffer bit, so an event of the new strip on the same address as a write-back of
+the old strip waits like any other conflict.
+
+Because an event reads at edge e and writes at edge e+1, no other write can land on its word between its read and its
+write-back, and the capture at the write pins is the only forward needed. This is the rule that a read result belongs
+to the contents of the array at the edge it was read, and stops being current when another port writes the word after
+that edge (*Caches*, section *The current rule*). Here the only writer of a bank is its own lane while the buffer is
+owned by the scatter, and the forward covers the one write that can follow a read.
+
+The forward is a loop of one cycle (``rd_out``, the forward mux, the nibble increment, ``wd_in`` and the forward
+register) that more stages cannot break. It carries the 218 ps access of the macro, so its slack is an estimate until
+the macro has a characterized model.
+
+Admission and the 7-cycle bound
+-------------------------------
+
+An accepted event must be written within 7 cycles of acceptance. ``evt_ready`` is a register, loaded with::
+
+   evt_ready_next = init_done & taps_valid & !rst_logic & (n_b <= 2 for every lane b) & ownership
+
+where n_b is the number of events in the queue of lane b plus one if the ingress register holds an event for bank b,
+taken from the registers between the current edge and the next one. The ownership term is given under Strip
+ownership.
+
+The bound follows from the one cycle of latency in ``evt_ready``. Let an event be accepted at edge a. The value of
+``evt_ready`` that admitted it was loaded at edge a-1 from the state after edge a-2. At that time at most two events
+of its bank were waiting and at most one more was in W, writing at edge a-1. The event accepted at edge a-1 may be
+for the same bank too. So at most three events of different words are ahead of it, and the bank is free to read from
+edge a. They read at a, a+2 and a+4, the event reads at a+6 and is written at a+7.
+
+A burst of different words on one bank reaches the bound. Events E0 to E5 are accepted before ``evt_ready`` falls,
+and E5 is written 7 cycles after acceptance.
+
+====  ========  ====  =============  ====================  ============================
+Edge  Accepted  Read  Written (age)  Queue after the edge  ``evt_ready`` after the edge
+====  ========  ====  =============  ====================  ============================
+0     E0                                                   1
+1     E1        E0                                         1
+2     E2              E0 (2)         E1                    1
+3     E3        E1                   E2                    1
+4     E4              E1 (3)         E2 E3                 1
+5     E5        E2                   E3 E4                 0
+6                     E2 (4)         E3 E4 E5              0
+7               E3                   E4 E5                 0
+8                     E3 (5)         E4 E5                 1
+9     E9        E4                   E5                    1
+10    E10             E4 (6)         E5 E9                 1
+11    E11       E5                   E9 E10                0
+12                    E5 (7)         E9 E10 E11            0
+====  ========  ====  =============  ====================  ============================
+
+At most three events wait in one lane, so the queue has three entries. The RTL asserts, for each queued event, that
+it is written by age 7, and the scatter lane model checks the same bound.
+
+Strip ownership
+---------------
+
+Each strip buffer is in one of four states. The register ``cur`` selects the buffer that the scatter fills, and each
+event carries the value of ``cur`` at its acceptance down the lane.
+
+======  ======  ======================================================================================================
+From    To      Condition
+======  ======  ======================================================================================================
+FREE    ACCUM   The buffer is selected by ``cur`` and the init clear is done. This is checked at each edge, including
+                the edge at which a marker selects it.
+ACCUM   CLOSED  A marker is accepted. ``cur`` flips at the same edge.
+CLOSED  READ    No lane holds an event with its buffer bit (in a queue, in the ingress register or in W), the other
+                buffer is not READ, and the buffer is the one that ``next_read`` selects.
+READ    FREE    The row reader has written the last clear of the strip.
+any     FREE    Core reset.
+======  ======  ======================================================================================================
+
+``next_read`` is a one-bit register that selects buffer A after a reset and flips at each hand-over, so strips are
+handed to the row reader in the order they were closed. The order matters when two markers arrive back to back. The
+second marker closes an empty strip while the first strip may still have events in the lanes, and without
+``next_read`` the empty strip would be read first.
+
+The ownership term of the admission rule is::
+
+   marker_now = evt_valid & evt_ready & (evt_data[16] | evt_data[17])
+   ownership  = marker_now ? (state[!cur] == FREE) : (state[cur] == FREE | state[cur] == ACCUM)
+
+so a marker accepted at the edge that loads ``evt_ready`` is already accounted for. After a marker ``evt_ready``
+stays low until the new buffer is free, and no event is accepted into a buffer that is not FREE or ACCUM.
+``marker_now`` is taken straight from the inputs by design, and is kept to a few gates to fit the input budget.
+
+Each buffer keeps a first-of-frame flag, loaded when it becomes ACCUM from the register ``frame_next``.
+``frame_next`` is set by a core reset and by a marker with bit 17 set, and cleared by a marker with only bit 16 set.
+
+Bank access
+-----------
+
+Macro (p, b) is driven by lane b while buffer p is ACCUM or CLOSED, by the row reader while it is READ, and by the
+init clear while the clear runs. The mux selects come from registered state. The lane drives only the macro named by
+the buffer bit of the event it serves.
+
+The scatter gives three pulses to the counters every cycle: an event accepted (markers excluded), a stall
+(``evt_valid`` high and ``evt_ready`` low while ``rst_logic`` is low), and the number of lane writes that found 15 (0
+to 4).
+
+
+Row reader
+==========
+
+The row reader streams the READ buffer tile by tile. For t = 0 to 7 and r = 0 to 63 it reads bank r[1:0] at words
+{r[5:2], 2t} and {r[5:2], 2t+1}, and writes zero to each word after reading it. Point n of the tile row (n = 0 to 63)
+is nibble n mod 32 of word n / 32. The read data of each bank is registered in the channel beside the bank before the
+bank select, which keeps the 218 ps access and the wire to the south band in separate cycles.
+
+The points go to the row pass as a valid/ready stream of four points a beat.
+
+=========  =====  ====================================================================
+Signal     Width  Meaning
+=========  =====  ====================================================================
+pts_valid  1      beat valid
+pts_data   16     points 4c+j of the tile row in bits 4j+3 to 4j, for beat c = 0 to 15
+pts_first  1      first beat of a tile
+pts_frame  1      the tile is the first tile of a frame (valid with ``pts_first``)
+pts_ready  1      the row pass takes the beat
+=========  =====  ====================================================================
+
+A tile row is 16 beats, a tile 1,024 and a strip 8,192. Each bank sees four accesses (two reads and two clears) in
+every 64 cycles, so the reader prefetches ahead of the row pass and streams a strip without gaps. The buffer becomes
+FREE when the last clear of tile 7 is written.
+
+
+Row pass
+========
+
+The row pass holds a tap ring of 64 slots of 14 bits. Multiplier (k, j), for output k = 0 to 15 and j = 0 to 3, takes
+point j of the beat and slot 4k+j. On a reload the ring is loaded with slot 4k+j = T[(j - 4k) mod 64]. Each accepted
+beat rotates the ring four slots towards higher slots (slot s takes slot s-4 mod 64), and after the 16 beats of a
+tile row it is back at its load position. Each multiplier takes its tap from one fixed slot, so the tap table has no
+fan-out to the 64 multipliers.
+
+The pipeline registers the 64 products (4-bit unsigned by 14-bit signed, 18 bits), then the 16 sums of four (20
+bits), then the 16 accumulators (24 bits). Valid bits travel with the data and nothing inside the pipeline stalls.
+``pts_ready`` gates only the first beat of a tile row, and is high when the transpose macro owned by the row pass can
+take the row. After the 16th beat of row r the accumulators are rounded half-even by 3 bits and saturated to 16 bits,
+and the 16 values are written as one 256-bit word (value k in bits 16k+15 to 16k) to address r of the transpose
+macro.
+
+The ring reloads at the first beat of a tile that carries ``pts_frame`` while a reload is armed. At that edge the
+ring is loaded from the master table, the master table is copied into the shadow table of the column pass,
+``reload_take`` clears the arm, and the tile is tagged in the transpose so that the column pass loads its ring from
+the shadow when it starts the same tile. The shadow cannot be overwritten before the column pass has taken it,
+because a frame is at least one strip of eight tiles and the column pass is at most one tile behind.
+
+The ring slots, products, sum and accumulator of output k are in one instance of ``sra_row_slice``, found as
+``u_transform.u_row_pass.g_slice[k].u_slice``, so that the placement script can place them in slice column k.
+
+
+Transpose
+=========
+
+The transpose holds two fakeram7_64x256 macros in a ping-pong of tiles. Each macro is FILLING (the row pass writes
+rows 0 to 63), FULL, DRAINING (the column pass reads it) and then free again. Each macro carries the load-new-taps
+tag of its tile. The read data is registered before the 16-bit value select. Each macro has one writer or one reader
+at a time, so the two passes never meet on a macro.
+
+
+Column pass
+===========
+
+The column pass works on one pixel column k of the tile at a time. For 64 cycles it reads transpose address r = 0 to
+63 and takes value k as y[r]. Its ring of 64 slots of 14 bits is loaded from the shadow table with slot s = T[(-s)
+mod 64], rotates one slot a cycle towards higher slots, and multiplier m takes slot 4m. The 16 products (16 by 14
+bits, 30 bits) feed 16 accumulators of 36 bits. The multiply may be split over two pipeline stages. After 64 cycles
+the accumulators are rounded half-even by 15 bits and saturated to 16 bits, and the 16 pixels of column k go to the
+output stage.
+
+A column starts only when the output stage has room for its 16 pixels, so the pipeline never stops in mid-column. A
+tile takes 16 x 64 = 1,024 cycles, the same as the row pass. Output m is one instance of ``sra_col_slice``, found as
+``u_transform.u_col_pass.g_slice[m].u_slice``.
+
+
+Output stage
+============
+
+The output stage holds up to two columns of 16 pixels and sends four beats a column. ``pix_valid`` and ``pix_data``
+are registers behind a skid buffer, so ``pix_ready`` reaches only the skid buffer's control within the cycle.
+
+
+Throughput
+==========
+
+The row pass sets the pace at 1,024 cycles a tile. The column pass cannot start a tile until the row pass has written
+row 63 of it, and the row pass cannot start the tile after next until the column pass has drained that macro. Each
+tile therefore costs 1,024 cycles plus the row-pass latency from its last beat to the write of row 63 and the
+hand-over of the macro. The strip hand-over adds the reader's start-up. These gaps must stay within the 398 cycles of
+margin per strip, an average of 44 cycles for each of the nine hand-overs. The sustained workload run measures the
+result (``strip_cycles``).
+
+
+Arithmetic
+==========
+
+Each pass is specified as a 16 x 64 matrix M with M[k][n] = T[(n - 4k) mod 64]. Each row of M is the tap table
+rotated four places further than the row above. The row pass applies M to each 64-point tile row and the column pass
+applies M to each 64-value tile column of row-pass results. Sums are exact integers, each pass rounds half-even once
+and saturates to 16 bits. The element formulas and the rounding rule are given in the interface specification,
+section Pixel output. The hardware widths follow from the ranges.
+
+====================  ========================  ====  ======================================================
+Quantity              Format                    Bits  Range
+====================  ========================  ====  ======================================================
+Count x               unsigned integer          4     0 to 15
+Tap T                 signed, 13 fraction bits  14    -8,192 to 8,191 (-1.0 to just under 1.0)
+Row product x T       signed, 13 fraction bits  18    magnitude at most 15 x 8,192 = 122,880
+Row sum of four       signed, 13 fraction bits  20    magnitude at most 491,520
+Row accumulator A     signed, 13 fraction bits  24    magnitude at most 64 x 122,880 = 7,864,320, below 2^23
+Row result R          signed, 10 fraction bits  16    A / 2^3, rounded half-even, saturated
+Column product R T    signed, 23 fraction bits  30    magnitude at most 32,768 x 8,192 = 2^28
+Column accumulator B  signed, 23 fraction bits  36    magnitude at most 64 x 2^28 = 2^34
+Pixel P               signed, 8 fraction bits   16    B / 2^15, rounded half-even, saturated
+====================  ========================  ====  ======================================================
+
+Neither accumulator can overflow. The row result saturates when the magnitude of A / 8 exceeds 32,767, which a tile
+row of high counts reaches, and the pixel saturates in the same way.
+
+
+Register path
+=============
+
+The AHB-Lite slave runs on clk_fabric and serves ID, GEOMETRY and STATUS itself. The core registers (APPLY,
+COUNT_CLEAR, the three counters and the 64 taps) are reached through sra_reg_cdc. The fabric side holds the address,
+write data and direction and raises a request. The core side synchronizes the request, performs the access, holds the
+read data and raises an acknowledge. Each flag returns to zero before the next access starts. The master tap table
+(64 x 14 bits) has no reset. The reload arm, ``taps_valid`` and the counters reset with the core.
+
+
+Memories
+========
+
+=====  ===============  ============================================  ===================================
+Count  Macro            Size and pins                                 Use
+=====  ===============  ============================================  ===================================
+8      fakeram_256x128  16.72 x 84.0 um, pins on the west edge on M4  strip buffers A and B, banks 0 to 3
+2      fakeram7_64x256  33.25 x 46.8 um, pins on the west edge on M4  transpose tiles 0 and 1
+=====  ===============  ============================================  ===================================
+
+Both are single-port macros with pins ``clk``, ``ce_in``, ``we_in``, ``addr_in``, ``wd_in`` and ``rd_out``. At a
+rising edge with ``ce_in`` high, a write replaces the addressed word and ``rd_out`` takes the old contents of the
+address. With ``ce_in`` low, ``rd_out`` holds. Their Liberty models are typical-only, with an access of 218 ps for
+the 256x128, and they are timed with a 10% derate. All timing figures that rest on them (the scatter forward loop,
+the bank read into the row reader, the transpose read) is an estimate. The testbench uses the project's own
+behavioural models of both macros.
+
+The macro area is 8 x 1,404.5 + 2 x 1,556.1 = 14,350 um2.
+
+
+Clocks, resets and modes
+========================
+
+==========  =============  ==========  =========================
+Clock       Function mode  Shift mode  Uncertainty (setup, hold)
+==========  =============  ==========  =========================
+clk_core    909 ps         10 ns       27 ps, 8 ps
+clk_fabric  2.5 ns         10 ns       75 ps, 8 ps
+==========  =============  ==========  =========================
+
+All registers reset synchronously, because ASAP7 has no scan flop with an asynchronous reset.
+
+``rst_core_n`` is sampled by a two-flop synchronizer on clk_core, for assertion and release alike. Its output is
+``rst_port`` (active high), and a third flop gives ``rst_logic`` one edge later. ``evt_ready`` and ``pix_valid``
+reset on ``rst_port`` and everything else in the core resets on ``rst_logic``, so the port registers close one edge
+before the logic behind them is reset. The synchronizer flops are not scanned, and ``scan_mode`` bypasses them
+(``rst_port`` and ``rst_logic`` then follow ``rst_core_n`` directly).
+
+A core reset alone clears the strips in flight, the counters, ``taps_valid``, the reload arm and buffer ownership.
+After release the core writes zeros to all 256 words of the eight strip macros at once (256 cycles), and
+``evt_ready`` stays low until that clear is done and an APPLY write has set ``taps_valid``. The first strip after the
+reset is the first of a frame, so the reload armed by that APPLY loads both rings. The master tap table is kept. The
+fabric side keeps running, fabric registers answer and core registers answer ERROR.
+
+``rst_fabric_n`` is HRESETn, released synchronously to clk_fabric, and it is the AHB slave's synchronous reset
+without a synchronizer. The slave is then out of reset for the first transfer that the master starts after HRESETn
+rises. A fabric reset alone leaves the core running and events and pixels flowing. A register handshake that it
+interrupts completes whole or not at all.
+
+=====  ===========================================================================  ==================================
+Mode   Settings                                                                     Use
+=====  ===========================================================================  ==================================
+func   ``scan_en`` = 0, ``scan_mode`` = 0                                           operation at 909 ps and 2.5 ns
+shift  ``scan_en`` = 1, ``scan_mode`` = 1 by case analysis, both clocks at 100 MHz  scan shift, reset synchronizers
+                                                                                    bypassed
+=====  ===========================================================================  ==================================
+
+
+Clock-domain crossings
+======================
+
+Each crossing goes through sra_sync (two flops) or carries data that is held stable while a synchronized flag
+travels. Crossing paths are bounded by ``set_max_delay -ignore_clock_latency`` of at most 909 ps with
+``set_false_path -hold``, never by clock groups.
+
+==============================  ==========  ==========  ==============================================================
+Signal                          From        To          Scheme
+==============================  ==========  ==========  ==============================================================
+``rst_core_n``                  pin         clk_core    sra_reset_sync, two flops
+request                         clk_fabric  clk_core    sra_sync
+acknowledge                     clk_core    clk_fabric  sra_sync
+address, write data, direction  clk_fabric  clk_core    held from the request, sampled after the synchronized request
+read data                       clk_core    clk_fabric  held from the acknowledge, sampled after the synchronized
+                                                        acknowledge
+core_up (``!rst_logic``)        clk_core    clk_fabric  sra_sync
+==============================  ==========  ==========  ==============================================================
+
+Held data is loaded at the edge that starts a handshake and is sampled two or more destination edges later. The
+shortest such interval is two clk_core periods (1.8 ns), twice the 909 ps bound. Only the request flop and the
+acknowledge flop have a reset. Held data has none, so a reset on one side never changes data that the other side is
+still sampling. After its reset, neither side starts a handshake until it sees the other side's flag low.
+
+
+Floorplan
+=========
+
+The outline is planned, not yet measured. It is fixed from the measured area at RTL freeze.
+
+==============  ============  ==============================
+Item            Value         Derivation
+==============  ============  ==============================
+Standard cells  7,500 um2     about 50,000 cells of 0.15 um2
+Macros          14,350 um2    see Memories
+Core area       41,200 um2    21,850 um2 at 53% utilization
+Core outline    250 x 167 um  1.5:1, 41,750 um2 (0.042 mm2)
+==============  ============  ==============================
+
+The north band is the full height of the strip macros (84.0 um). It holds the eight strip macros as four facing
+pairs, banks 0 to 3 from west to east. In each pair bank b of buffer A is mirrored (pins east) and bank b of buffer B
+is unmirrored (pins west), across a channel of about 20 um that holds lane b of the scatter and the read register of
+bank b. The backs of neighbouring pairs abut. A pair is 16.72 + 20 + 16.72 = 53.44 um wide, the row of four is 213.8
+um, and it is centred in the 250 um width.
+
+The south band below it is about 83 um high.
+
+======  ==============================================================================================================
+Region  Contents
+======  ==============================================================================================================
+West    ingress and the lane routing beside the ``evt_*`` pins, the AHB slave, the crossing and the core registers
+        beside the ``ahb_*`` pins
+Centre  the row pass as 16 slice columns, then the column pass as 16 slice columns, about 120 um in all (about 3.7 um
+        a column). The master tap table sits beside the row-pass columns.
+East    the two transpose macros as a facing pair with a channel of about 10 um for the write word and the read
+        register and mux, and the output stage beside the ``pix_*`` pins
+======  ==============================================================================================================
+
+The accumulator, product pipeline and tap ring registers of output k of each pass are placed by script in column k
+before global placement, and the rest of the logic is placed around them. The ring wrap (slot 0 takes slot 60 in the
+row pass, slot 0 takes slot 63 in the column pass) crosses the width of its pass, about 60 um, between two registers.
+
+Pins are placed by script.
+
+======================  =========================================================================================
+Position                Pins
+======================  =========================================================================================
+West, south band        ``evt_valid``, ``evt_data[31:0]``, ``evt_ready``, beside the ingress
+East, south band        ``pix_valid``, ``pix_data[63:0]``, ``pix_ready``, beside the output stage
+South, west part        ``ahb_*``, ``clk_fabric``, ``rst_fabric_n``, ``scan_in[0]``, ``scan_out[0]``, beside the AHB
+                        slave
+South, middle           ``clk_core``
+South, centre and east  ``rst_core_n``, ``scan_en``, ``scan_mode``, ``scan_in[15:1]``, ``scan_out[15:1]``
+======================  =========================================================================================
+
+Pins on the west and east edges are on M4 and pins on the south edge on M5. The north edge has no pins.
+
+
+Clock tree
+==========
+
+The clk_core tree is built with LVT buffers on the upper signal layers. The register tree is built first, and the
+macro clock pins (which face the channels) are then hung on it at points that balance them against the registers. The
+registers on the ``evt_*``, ``pix_*`` and ``ahb_*`` paths are placed on balanced leaves of their own, because they
+sit at the die edges, about 125 um either side of the clock pin.
+
+================================================================  ======  ============
+Target                                                            Limit   Corner
+================================================================  ======  ============
+clk_core insertion delay from the pin                             350 ps  slow
+clk_core skew over registers and macro clock pins                 80 ps   slow
+``evt_*`` and ``pix_*`` registers from the mean clk_core arrival  45 ps   every corner
+``ahb_*`` registers from the mean clk_fabric arrival              125 ps  every corner
+================================================================  ======  ============
+
+The last two limits are 5% of the period of the clock. The top balances all 32 slices and the front end on one tree,
+so the port budgets in the interface specification count from the mean clock arrival. The project's clock script
+measures all four targets. The farthest clk_core sinks are the macro clock pins in the north-west channel, up to
+about 250 um of wire from the pin.
+
+Port margins follow from the budgets and the setup uncertainty.
+
+=========  =======================================================================================================
+Interface  Time left in the cycle
+=========  =======================================================================================================
+``evt_*``  909 - 364 - 27 = 518 ps from the pin to the first register, and the same from the last register to the pin
+``pix_*``  909 - 455 - 27 = 427 ps
+``ahb_*``  2,500 - 1,100 - 75 = 1,325 ps
+=========  =======================================================================================================
+
+
+Power grid
+==========
+
+Signals use M1 to M7. The grid is built as follows.
+
+======  =======================================================================
+Layer   Use
+======  =======================================================================
+M1, M2  rails along the standard-cell rows
+M5, M6  straps, which also cross the macros' M4 supply pins and connect to them
+M7      straps
+M8, M9  mesh. The M9 straps are the block's supply pins.
+======  =======================================================================
+
+Static IR drop must stay within 3% per rail, 18.9 mV at 0.63 V. The analysis uses 2.0 mW for each 256x128 macro and
+1.5 mW for each 64x256 macro, 19 mW for the ten. The block is taken as roughly 40 mW over 0.042 mm2, which at 0.63 V
+at the slow corner is about 63 mA per rail, or 1.5 A/mm2. Each rail is fed at bump sites on M9 about 50 um apart,
+about 15 sites over the core, so each site carries about 4 mA. The 3% then covers the whole path from the bumps to
+the cells, and the integration notes state the bump pitch assumed. The power figure is an estimate until the power of
+the sustained workload is measured.
+
+
+DFT
+===
+
+The design is full scan with 16 chains.
+
+=======  ==========  ======================================================
+Chain    Clock       Contents
+=======  ==========  ======================================================
+0        clk_fabric  the AHB slave and the fabric side of the crossing
+1 to 15  clk_core    the rest of the core, balanced by the stitching script
+=======  ==========  ======================================================
+
+No chain is longer than about 600 flops, and none ends on the first stage of a synchronizer. Flops are swapped to
+SDFH cells and stitched in placement order by odb scripts, because ``scan_replace`` fails on ASAP7. The reset
+synchronizer flops are not scanned. Clock gates take ``scan_en`` on their test enable. ``scan_out`` is tied to zero
+in the RTL, and the flow connects it when it stitches the chains. A shift simulation flushes a pattern through every
+chain.
+
+
+Verification
+============
+
+A reference model computes the strip counts and both passes with exact integer sums from the tap table. The
+self-checking top-level testbench is written from this specification and the interface specification against the
+reference model, independently of the RTL. Its runs are these.
+
+===================  =================================================================================================
+Run                  What it drives and checks
+===================  =================================================================================================
+workload             sustained strips with each marker offered before the previous strip's row pass ends and fewer
+                     events than the scatter can take. It prints ``FIGURE strip_cycles N``, the largest steady-state
+                     count of cycles from the start of one strip's row pass to the next, which must not exceed 8,590,
+                     and gives the activity for power.
+same_word_and_banks  one word at spacings of one to four cycles with and without waits, same-bank bursts of different
+                     words, all banks and both buffers. Exact counts, and the 7-cycle assertion.
+markers              markers at peak rate with events behind them on the words the reader takes first, with the other
+                     buffer free and busy, a bank conflict just before a marker, empty strips and frame-end markers
+saturation           counts past 15 and ``SAT_COUNT``, row results and pixels at both 16-bit limits
+backpressure         ``pix_ready`` held low and toggled, output stability, ``evt_ready`` falling, nothing dropped
+taps                 tap writes and APPLY in mid-frame, a tap write after APPLY, an asymmetric table with a single
+                     count
+core_reset           core reset in mid-traffic, with ``evt_valid`` high, at each phase of a register write and read,
+                     APPLY after reset, and accesses in the first cycle after the reset ends
+fabric_reset         fabric reset at each phase of a core register write and read, and a write and a read in the first
+                     cycle after HRESETn rises
+ahb                  all registers, reset values, access rules and ERROR responses
+random               random traffic, markers, back-pressure and register accesses against the reference model
+===================  =================================================================================================
+
+Two Murphi models check the protocols before the scatter RTL is written. ``make model`` runs them with rumur, outside
+CI.
+
+* The strip ownership model covers the two buffers between the scatter, the lanes and the row reader, with markers,
+  stalls and resets. A message that a state does not expect is an error. It checks that events land only in owned
+  buffers, that a strip is handed over complete and in close order, and that the design cannot deadlock.
+* The scatter lane model runs the lanes cycle by cycle with their queues, the write stage, the forward register and
+  the admission rule, at two banks of two words with both buffer bits. It checks that each accepted event is
+  counted once and written within 7 cycles.
+
+Each counterexample becomes a bench test. A short four-state simulation (Icarus) checks that no control output is
+unknown after reset, and the scan shift simulation flushes all chains.
+
+Sign-off runs the installed ``signoff`` command on the level ``verden_sra``, configured in
+``signoff/verden_sra.toml`` with the locked limits in ``signoff/verden_sra.limits.toml``, in the modes ``func`` and
+``shift``. The goal ``bench_strip_cycles`` takes the figure of the workload run. The SLVT share (at most 28% of
+cells), insertion delay, skew, utilization and slice placement are measured by the project's own scripts.
+
