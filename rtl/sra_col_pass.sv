@@ -19,7 +19,7 @@ module sra_col_pass #(
 );
 
   localparam int OUTPUTS = TILE / 4;
-  localparam int COLUMN_BITS = $clog2(TILE / 4);
+  localparam int COLUMN_BITS = $clog2(OUTPUTS);
 
   // column issue
   logic                   read_valid_q;
@@ -55,9 +55,7 @@ module sra_col_pass #(
       if (read_valid_q) begin
         read_row_q <= read_row_q + 1'b1;
       end
-      if (start_tile) begin
-        read_column_q <= '0;
-      end else if (column_end) begin
+      if (column_end) begin
         read_column_q <= read_column_q + 1'b1;
       end
       tile_open_q <= start_tile | (tile_open_q & !tile_end);
@@ -164,7 +162,8 @@ module sra_col_pass #(
     end
   end
 
-  // tap ring, loaded from the shadow as the first value of a tagged tile is selected
+  // tap ring
+  // it loads from the shadow as row 0 of a tagged tile enters the value register, so that row already uses the new table
   logic ring_clk;
   logic ring_load;
 

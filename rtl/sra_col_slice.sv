@@ -11,12 +11,16 @@ module sra_col_slice (
   output logic [35:0] accumulator
 );
 
-  logic signed [13:0] ring_slot [4];
-  logic signed [15:0] value_signed;
-  logic signed [7:0]  tap_low;
-  logic signed [6:0]  tap_high;
-  logic signed [22:0] low_product_q;
-  logic signed [22:0] high_product_q;
+  logic [13:0]        ring_slot [4];
+  logic [13:0]        tap;
+  logic [29:0]        partial [15];
+  logic [29:0]        level1 [10];
+  logic [29:0]        level2 [7];
+  logic [29:0]        level3 [5];
+  logic [29:0]        level4 [4];
+  logic [29:0]        level5 [3];
+  logic [29:0]        partial_sum_q;
+  logic [29:0]        partial_carry_q;
   logic signed [29:0] product_q;
   logic signed [35:0] accumulator_q;
 
@@ -35,19 +39,63 @@ module sra_col_slice (
   end
 
   assign ring_out = ring_slot[3];
+  assign tap = ring_slot[0];
 
-  // multiply split on the tap, low seven bits unsigned and high seven bits signed
-  assign value_signed = value;
-  assign tap_low = {1'b0, ring_slot[0][6:0]};
-  assign tap_high = ring_slot[0][13:7];
+  // partial products, Baugh-Wooley signed form
+  // the sign terms are inverted and corrected by the constant row, 2^29 + 2^15 + 2^13 modulo 2^30
+  always_comb begin
+    for (int j = 0; j < 13; j++) begin
+      partial[j] = 30'({~(value[15] & tap[j]), value[14:0] & {15{tap[j]}}}) << j;
+    end
+    partial[13] = 30'({value[15] & tap[13], ~(value[14:0] & {15{tap[13]}})}) << 13;
+    partial[14] = 30'h2000a000;
+  end
 
-  always_ff @(posedge clk) begin
-    low_product_q <= 23'(value_signed) * 23'(tap_low);
-    high_product_q <= 23'(value_signed) * 23'(tap_high);
+  function automatic logic [29:0] save_sum(input logic [29:0] a, input logic [29:0] b, input logic [29:0] c);
+    return a ^ b ^ c;
+  endfunction
+
+  function automatic logic [29:0] save_carry(input logic [29:0] a, input logic [29:0] b, input logic [29:0] c);
+    return ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  // carry-save reduction, fifteen rows to two
+  always_comb begin
+    for (int g = 0; g < 5; g++) begin
+      level1[2*g] = save_sum(partial[3*g], partial[3*g+1], partial[3*g+2]);
+      level1[2*g+1] = save_carry(partial[3*g], partial[3*g+1], partial[3*g+2]);
+    end
+
+    for (int g = 0; g < 3; g++) begin
+      level2[2*g] = save_sum(level1[3*g], level1[3*g+1], level1[3*g+2]);
+      level2[2*g+1] = save_carry(level1[3*g], level1[3*g+1], level1[3*g+2]);
+    end
+    level2[6] = level1[9];
+
+    for (int g = 0; g < 2; g++) begin
+      level3[2*g] = save_sum(level2[3*g], level2[3*g+1], level2[3*g+2]);
+      level3[2*g+1] = save_carry(level2[3*g], level2[3*g+1], level2[3*g+2]);
+    end
+    level3[4] = level2[6];
+
+    level4[0] = save_sum(level3[0], level3[1], level3[2]);
+    level4[1] = save_carry(level3[0], level3[1], level3[2]);
+    level4[2] = level3[3];
+    level4[3] = level3[4];
+
+    level5[0] = save_sum(level4[0], level4[1], level4[2]);
+    level5[1] = save_carry(level4[0], level4[1], level4[2]);
+    level5[2] = level4[3];
   end
 
   always_ff @(posedge clk) begin
-    product_q <= {high_product_q, 7'd0} + 30'(low_product_q);
+    partial_sum_q <= save_sum(level5[0], level5[1], level5[2]);
+    partial_carry_q <= save_carry(level5[0], level5[1], level5[2]);
+  end
+
+  // final add
+  always_ff @(posedge clk) begin
+    product_q <= partial_sum_q + partial_carry_q;
   end
 
   // accumulate

@@ -24,12 +24,15 @@ module sra_row_pass #(
 );
 
   localparam int OUTPUTS = TILE / 4;
-  localparam int BEAT_BITS = $clog2(TILE / 4);
+  localparam int BEATS = TILE / 4;
+  localparam int BEAT_BITS = $clog2(BEATS);
 
   logic                 pts_ready_q;
   logic [BEAT_BITS-1:0] beat_q;
   logic [ROW_BITS-1:0]  row_q;
   logic                 accept;
+  logic                 at_tile_start;
+  logic                 row_end;
   logic                 tile_start;
   logic                 tile_end;
   logic                 reload;
@@ -37,10 +40,13 @@ module sra_row_pass #(
 
   // tile position and admission
   assign accept = pts_valid & pts_ready_q;
-  assign tile_start = accept & (beat_q == '0) & (row_q == '0);
-  assign tile_end = accept & (beat_q == BEAT_BITS'(OUTPUTS - 1)) & (row_q == ROW_BITS'(TILE - 1));
+  assign at_tile_start = (beat_q == '0) & (row_q == '0);
+  assign row_end = beat_q == BEAT_BITS'(BEATS - 1);
+  assign tile_start = accept & at_tile_start;
+  assign tile_end = accept & row_end & (row_q == ROW_BITS'(TILE - 1));
   assign reload = accept & pts_first & pts_frame & reload_armed;
 
+  // reload_take is not registered, so the arm clears on the loading edge and an apply just after it is kept
   assign reload_take = reload;
   assign tile_claim = tile_start;
   assign tile_reload = reload;
@@ -51,14 +57,14 @@ module sra_row_pass #(
       row_q <= '0;
     end else if (accept) begin
       beat_q <= beat_q + 1'b1;
-      if (beat_q == BEAT_BITS'(OUTPUTS - 1)) begin
+      if (row_end) begin
         row_q <= row_q + 1'b1;
       end
     end
   end
 
   // a new tile needs a free transpose macro, a started tile never waits
-  assign next_is_tile_start = tile_end | (!accept & (beat_q == '0) & (row_q == '0));
+  assign next_is_tile_start = tile_end | (!accept & at_tile_start);
 
   always_ff @(posedge clk) begin
     if (rst_logic) begin
@@ -90,13 +96,13 @@ module sra_row_pass #(
     end else begin
       input_valid_q <= accept;
       input_first_q <= beat_q == '0;
-      input_last_q <= beat_q == BEAT_BITS'(OUTPUTS - 1);
+      input_last_q <= row_end;
     end
   end
 
   // shadow table for the column pass
-  // The column pass copies the shadow when it starts the tagged tile. The next reload is a strip later, and its
-  // tile cannot claim a macro before the column pass has drained the tile two before it, so no copy is overrun.
+  // the column pass copies the shadow when it starts the tagged tile. the next reload is at least a strip later,
+  // and its tile cannot claim a macro before the column pass has drained the tile two before it
   logic shadow_clk;
 
   sra_clock_gate u_shadow_gate (
