@@ -12,6 +12,8 @@ module verden_sra_tb;
   localparam int IDLE_TAIL_CYCLES = 2500;
   localparam int PROGRESS_CYCLES = 20000;
   localparam int COUNTER_LAG_CYCLES = 16;
+  localparam int SETTLED_CYCLES = 8;
+  localparam real RESET_SETUP_NS = 0.02;
   localparam int HISTORY_DEPTH = 256;
 
   localparam logic [1:0] HTRANS_IDLE = 2'b00;
@@ -300,6 +302,9 @@ module verden_sra_tb;
   bit            core_checks_on = 1'b0;
   bit            ready_forbidden = 1'b1;
   realtime       core_reset_change = 0.0;
+  realtime       core_edge_time = 0.0;
+  bit            ready_kept = 1'b0;
+  longint        last_accept_cycle = 0;
   logic [1:0]    ports_after_edge = 2'b00;
   bit            pix_held = 1'b0;
   logic [63:0]   pix_held_data = '0;
@@ -359,6 +364,7 @@ module verden_sra_tb;
       check_ports_before_edge();
       #0.002;
       clk_core = 1'b1;
+      core_edge_time = $realtime;
       #(high_ns);
       clk_core = 1'b0;
     end
@@ -391,10 +397,13 @@ module verden_sra_tb;
                      ports_after_edge, {evt_ready, pix_valid}));
   endfunction
 
-  function automatic void set_core_reset(logic level);
+  // a change at or just before a clk_core edge is moved past it, so that E1 and R1 are the edges the bench counts
+  task automatic set_core_reset(logic level);
+    while ($realtime - core_edge_time < 0.001 || $realtime - core_edge_time > core_period_ns - RESET_SETUP_NS)
+      #(RESET_SETUP_NS);
     rst_core_n = level;
     core_reset_change = $realtime;
-  endfunction
+  endtask
 
   function automatic core_state_t core_state_since(realtime start_time);
     if (core_reset_change > start_time - CORE_SETTLE_NS)
@@ -406,8 +415,10 @@ module verden_sra_tb;
   always @(posedge clk_core) begin
     core_cycle++;
     follow_core_reset();
-    if (evt_valid && evt_ready === 1'b1)
+    if (evt_valid && evt_ready === 1'b1) begin
       take_event_beat(evt_data);
+      last_accept_cycle = core_cycle;
+    end
     if (core_checks_on) begin
       count_stall();
       check_pixel_port();
@@ -427,6 +438,7 @@ module verden_sra_tb;
     end
     core_low_edges++;
     core_high_edges = 0;
+    check_reset_start();
     if (core_checks_on && core_low_edges >= 4 && (evt_ready !== 1'b0 || pix_valid !== 1'b0))
       fail($sformatf("evt_ready=%b pix_valid=%b at clk_core edge %0d after rst_core_n fell; both must be low from the 4th",
                      evt_ready, pix_valid, core_low_edges));
@@ -434,6 +446,16 @@ module verden_sra_tb;
       core_checks_on = 1'b1;
       cut_core_state();
     end
+  endfunction
+
+  // evt_ready and pix_valid may fall at E2 at the earliest, so the value after E1 is the one before it
+  function automatic void check_reset_start();
+    if (!core_checks_on)
+      return;
+    if (core_low_edges == 1)
+      ready_kept = evt_ready === 1'b1 && !evt_valid && core_cycle - last_accept_cycle > SETTLED_CYCLES;
+    if (core_low_edges == 2 && ready_kept && evt_ready !== 1'b1)
+      fail("evt_ready fell at E1, one edge after rst_core_n was sampled low with no event in flight; E2 is the earliest");
   endfunction
 
   // everything in the core is gone once evt_ready and pix_valid are down
@@ -487,17 +509,18 @@ module verden_sra_tb;
     last_progress_cycle = core_cycle;
   endfunction
 
+  // the internal reset ends at R2 or R3, so the stall sampled at R3 may or may not count
   function automatic void count_stall();
-    if (!evt_valid || evt_ready !== 1'b0 || !rst_core_n)
+    if (!evt_valid || evt_ready !== 1'b0 || !rst_core_n || core_high_edges < 3)
       return;
-    if (core_high_edges > 6)
+    if (core_high_edges > 3)
       regs.counter[STALL_COUNTER]++;
     else
       counter_slack[STALL_COUNTER]++;
   endfunction
 
   function automatic void check_pixel_port();
-    if (pix_held && core_low_edges == 0 && (pix_valid !== 1'b1 || pix_data !== pix_held_data))
+    if (pix_held && core_low_edges <= 2 && (pix_valid !== 1'b1 || pix_data !== pix_held_data))
       fail($sformatf("pix_valid/pix_data changed while pix_ready was low: held %h, now pix_valid=%b pix_data=%h",
                      pix_held_data, pix_valid, pix_data));
     pix_held = pix_valid === 1'b1 && !pix_ready;
@@ -545,9 +568,9 @@ module verden_sra_tb;
       return;
     if (ready_forbidden)
       fail("evt_ready is high after a core reset although APPLY has not been written since");
-    if (rst_core_n && core_high_edges <= INIT_CYCLES)
-      fail($sformatf("evt_ready is high %0d clk_core edges after rst_core_n rose, before the strip buffers can be cleared",
-                     core_high_edges));
+    if (rst_core_n && core_high_edges <= INIT_CYCLES + 1)
+      fail($sformatf("evt_ready is high just after R%0d, within the %0d cycles after R1 that the clear takes",
+                     core_high_edges - 1, INIT_CYCLES));
     last_ready_cycle = core_cycle;
   endfunction
 
