@@ -30,14 +30,14 @@ Verden-SRA interface specification. A bench run is named test=NAME.
      - high
      - The lane reads at edge 1 and writes at edge 2 from unregistered read data, and an event whose read edge meets a
        write-back of its word takes the write data instead.
-     - scatter lane model, test=same_word_and_banks
+     - scatter lane model, test=scatter
    * - R3
      - Four events on different words of bank 0 accepted in cycles 0 to 3 had the fourth written 9 to 10 cycles after
        acceptance, with more events admitted behind it.
      - high
      - The short lane of R2 and an admission rule that limits the waits on each bank keep each write within 7
        cycles. The worst case is derived in the specification.
-     - scatter lane model, RTL assertion, test=same_word_and_banks
+     - scatter lane model, RTL assertion, test=scatter
    * - R4
      - A tap write during the last strip of a frame reached the column pass's last tile of that frame, or only the
        column ring.

@@ -581,11 +581,11 @@ workload             sustained strips with each marker offered before the previo
                      events than the scatter can take. It prints ``FIGURE strip_cycles N``, the largest steady-state
                      count of cycles from the start of one strip's row pass to the next, which must not exceed 8,590,
                      and gives the activity for power.
-same_word_and_banks  one word at spacings of one to four cycles with and without waits, same-bank bursts of different
+scatter              one word at spacings of one to four cycles with and without waits, same-bank bursts of different
                      words, all banks and both buffers. Exact counts, and the 7-cycle assertion.
 markers              markers at peak rate with events behind them on the words the reader takes first, with the other
                      buffer free and busy, a bank conflict just before a marker, empty strips and frame-end markers
-saturation           counts past 15 and ``SAT_COUNT``, row results and pixels at both 16-bit limits
+counters             counts past 15 and ``SAT_COUNT``, row results and pixels at both 16-bit limits
 backpressure         ``pix_ready`` held low and toggled, output stability, ``evt_ready`` falling, nothing dropped
 taps                 tap writes and APPLY in mid-frame, a tap write after APPLY, an asymmetric table with a single
                      count
