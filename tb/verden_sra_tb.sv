@@ -9,6 +9,8 @@ module verden_sra_tb;
   localparam real WATCHDOG_NS = 1_000_000.0;
   localparam int STRIP_CYCLE_LIMIT = 8590;
   localparam int INIT_CYCLES = 256;
+  localparam int READY_EARLIEST_EDGE = INIT_CYCLES + 3;
+  localparam int READY_LATEST_EDGE = INIT_CYCLES + 4;
   localparam int IDLE_TAIL_CYCLES = 2500;
   localparam int PROGRESS_CYCLES = 20000;
   localparam int COUNTER_LAG_CYCLES = 16;
@@ -30,7 +32,7 @@ module verden_sra_tb;
   localparam int FRAME_END = 1;
   localparam int BOTH_ENDS = 2;
 
-  typedef enum int {PIX_ALWAYS, PIX_STOPPED, PIX_RANDOM, PIX_BURSTS} pix_mode_t;
+  typedef enum int {PIX_ALWAYS, PIX_STOPPED, PIX_RANDOM, PIX_BURSTS, PIX_TILE_STOPS} pix_mode_t;
   typedef enum int {CORE_UP, CORE_DOWN, CORE_CHANGING} core_state_t;
 
   typedef struct {
@@ -111,6 +113,8 @@ module verden_sra_tb;
     int gaps[$];
     int burst_rows[$];
     int burst_columns[$];
+    int dense_rows[4];
+    int dense_columns[4];
 
     function void offer_beat(logic [31:0] word, int gap);
       words.push_back(word);
@@ -187,6 +191,62 @@ module verden_sra_tb;
         burst_columns.push_back($urandom_range(0, 511));
         offer_event(burst_rows[i], burst_columns[i]);
       end
+    endfunction
+
+    // every nibble of one word in each bank is counted past 8, some past 15, at spacings of one to four cycles.
+    // each event writes back the whole word, so every bit of it passes through the read and forward paths
+    function void offer_dense_words();
+      int target[32];
+      int spacing;
+      int filler;
+      for (int bank = 0; bank < 4; bank++) begin
+        dense_rows[bank] = bank + 4 * $urandom_range(0, 15);
+        dense_columns[bank] = 32 * $urandom_range(0, 15);
+        foreach (target[n])
+          target[n] = $urandom_range(9, 20);
+        for (int round = 0; round < 20; round++)
+          for (int n = 0; n < 32; n++)
+            if (target[n] > round) begin
+              spacing = $urandom_range(1, 4);
+              filler = $urandom_range(0, 2);
+              offer_event(dense_rows[bank], dense_columns[bank] + n, filler == 0 ? spacing - 1 : 0);
+              if (filler != 0)
+                for (int f = 1; f < spacing; f++)
+                  if (filler == 1)
+                    offer_event(other_word_row(dense_rows[bank]), $urandom_range(0, 511));
+                  else
+                    offer_event((dense_rows[bank] + $urandom_range(1, 3)) % 64, $urandom_range(0, 511));
+            end
+      end
+    endfunction
+
+    // words one address bit apart from a dense word, back to back in its lane
+    function void offer_near_words();
+      int row;
+      int column;
+      for (int bank = 0; bank < 4; bank++)
+        for (int bit_index = 0; bit_index < 8; bit_index++) begin
+          row = dense_rows[bank];
+          column = dense_columns[bank];
+          if (bit_index < 4)
+            column = column ^ (32 << bit_index);
+          else
+            row = row ^ (4 << (bit_index - 4));
+          offer_event(dense_rows[bank], dense_columns[bank] + $urandom_range(0, 31));
+          offer_event(row, column + $urandom_range(0, 31));
+          offer_event(dense_rows[bank], dense_columns[bank] + $urandom_range(0, 31));
+        end
+    endfunction
+
+    // the first event of the new strip queues behind the write-back of its address in the old buffer
+    function void offer_marker_behind_word(int bank, int kind);
+      int column;
+      column = dense_columns[bank] + $urandom_range(0, 31);
+      offer_event(other_word_row(dense_rows[bank]), $urandom_range(0, 511));
+      offer_event(other_word_row(dense_rows[bank]), $urandom_range(0, 511));
+      offer_event(dense_rows[bank], column);
+      offer_marker(kind);
+      offer_event(dense_rows[bank], column);
     endfunction
 
     function void repeat_last_burst();
@@ -283,6 +343,7 @@ module verden_sra_tb;
   strip_model    current_strip = new(1'b1);
   strip_model    waiting_strips[$];
   int            beat_index = 0;
+  int            output_tile = -1;
   int            strips_closed = 0;
   int            last_started_serial = -1;
   longint        first_beat_cycle[int];
@@ -305,6 +366,8 @@ module verden_sra_tb;
   realtime       core_edge_time = 0.0;
   bit            ready_kept = 1'b0;
   longint        last_accept_cycle = 0;
+  longint        release_cycle = 0;
+  longint        apply_done_cycle = -1;
   logic [1:0]    ports_after_edge = 2'b00;
   bit            pix_held = 1'b0;
   logic [63:0]   pix_held_data = '0;
@@ -322,6 +385,9 @@ module verden_sra_tb;
   int            pix_ready_percent = 50;
   int            burst_left = 0;
   bit            burst_ready = 1'b1;
+  int            stop_beat = 56;
+  int            stop_left = 0;
+  int            stopped_tile = -1;
 
   // bus master
   longint        fabric_cycle = 0;
@@ -423,6 +489,7 @@ module verden_sra_tb;
       count_stall();
       check_pixel_port();
       check_ready_rules();
+      check_ready_rise();
     end
     for (int c = 0; c < 3; c++)
       counter_history[c][core_cycle % HISTORY_DEPTH] = regs.counter[c];
@@ -434,6 +501,8 @@ module verden_sra_tb;
     if (rst_core_n) begin
       core_low_edges = 0;
       core_high_edges++;
+      if (core_high_edges == 1)
+        release_cycle = core_cycle;
       return;
     end
     core_low_edges++;
@@ -476,6 +545,7 @@ module verden_sra_tb;
 
   function automatic void take_event_beat(logic [31:0] word);
     offer_active = 1'b0;
+    last_progress_cycle = core_cycle;
     if (word[16] || word[17]) begin
       close_strip(word[17]);
       return;
@@ -538,6 +608,7 @@ module verden_sra_tb;
     strip = waiting_strips[0];
     if (beat_index == 0)
       strip_started(strip);
+    output_tile = strip.serial * TILES + beat_index / BEATS_PER_TILE;
     if (data !== strip.beat[beat_index])
       fail($sformatf("strip %0d beat %0d (tile %0d, pixel column %0d, pixel rows %0d..%0d): expected %h got %h",
                      strip.serial, beat_index, beat_index / BEATS_PER_TILE,
@@ -568,10 +639,20 @@ module verden_sra_tb;
       return;
     if (ready_forbidden)
       fail("evt_ready is high after a core reset although APPLY has not been written since");
-    if (rst_core_n && core_high_edges <= INIT_CYCLES + 1)
-      fail($sformatf("evt_ready is high just after R%0d, within the %0d cycles after R1 that the clear takes",
-                     core_high_edges - 1, INIT_CYCLES));
+    if (rst_core_n && core_high_edges <= READY_EARLIEST_EDGE)
+      fail($sformatf("evt_ready is high just after R%0d, but the clear of %0d cycles lets it rise at R%0d at the earliest",
+                     core_high_edges - 1, INIT_CYCLES, READY_EARLIEST_EDGE));
     last_ready_cycle = core_cycle;
+  endfunction
+
+  // the internal reset ends at R3, or at R2 after a marginal sample, and the clear takes the next 256 edges.
+  // evt_ready is loaded at the edge after the clear, so with APPLY done by then it rises at R259 or R260
+  function automatic void check_ready_rise();
+    if (!rst_core_n || core_high_edges != READY_LATEST_EDGE + 1 || evt_ready === 1'b1)
+      return;
+    if (apply_done_cycle >= release_cycle && apply_done_cycle - release_cycle < INIT_CYCLES)
+      fail($sformatf("evt_ready is still low after R%0d although APPLY completed at R%0d",
+                     READY_LATEST_EDGE, apply_done_cycle - release_cycle + 1));
   endfunction
 
   function automatic void drive_events();
@@ -596,6 +677,20 @@ module verden_sra_tb;
       PIX_ALWAYS: pix_ready <= 1'b1;
       PIX_STOPPED: pix_ready <= 1'b0;
       PIX_RANDOM: pix_ready <= $urandom_range(0, 99) < pix_ready_percent;
+
+      // a stop near the end of each tile, long enough for the row pass to fill both transpose tiles
+      PIX_TILE_STOPS: begin
+        if (stop_left > 0)
+          stop_left--;
+        else if (pix_valid === 1'b1 && pix_ready && beat_index % BEATS_PER_TILE == stop_beat &&
+                 output_tile != stopped_tile) begin
+          stopped_tile = output_tile;
+          stop_left = $urandom_range(1300, 1800);
+          stop_beat = $urandom_range(52, 59);
+        end
+        pix_ready <= stop_left == 0;
+      end
+
       default: begin
         if (burst_left == 0) begin
           burst_ready = !burst_ready;
@@ -774,6 +869,8 @@ module verden_sra_tb;
     if (command.address == APPLY_ADDRESS && command.write_data[0] &&
         (frame_start_pending.size() != 0 || last_frame_start_close >= start_cycle))
       fail("bench: APPLY write overlaps the start of a frame");
+    if (command.address == APPLY_ADDRESS && command.write_data[0] && rst_core_n)
+      apply_done_cycle = core_cycle;
     if (command.address == COUNT_CLEAR_ADDRESS)
       for (int c = 0; c < 3; c++)
         if (command.write_data[c]) begin
@@ -967,13 +1064,17 @@ module verden_sra_tb;
   endtask
 
   task automatic wait_all_output();
-    wait_events_taken();
     last_progress_cycle = core_cycle;
-    while (waiting_strips.size() != 0) begin
+    while (traffic.words.size() != 0 || offer_active || waiting_strips.size() != 0) begin
       @(posedge clk_core);
-      if (core_cycle - last_progress_cycle > PROGRESS_CYCLES)
+      if (core_cycle - last_progress_cycle <= PROGRESS_CYCLES)
+        continue;
+      if (waiting_strips.size() != 0)
         fail($sformatf("strip %0d stopped after %0d of %0d beats", waiting_strips[0].serial, beat_index,
                        BEATS_PER_STRIP));
+      else
+        fail($sformatf("%0d offered event beats not accepted in %0d cycles", traffic.words.size() + 1,
+                       PROGRESS_CYCLES));
     end
   endtask
 
@@ -1034,8 +1135,10 @@ module verden_sra_tb;
         traffic.offer_bank_burst(bank, 6 + 2 * bank);
       for (int i = 0; i < 8; i++)
         traffic.offer_word_alternation();
+      traffic.offer_dense_words();
+      traffic.offer_near_words();
       traffic.offer_bank_burst($urandom_range(0, 3), 4);
-      traffic.offer_marker(STRIP_END);
+      traffic.offer_marker_behind_word($urandom_range(0, 3), STRIP_END);
     end
     traffic.offer_random_events(200, 10);
     traffic.offer_marker(FRAME_END);
@@ -1140,6 +1243,15 @@ module verden_sra_tb;
     repeat (6000) @(posedge clk_core);
     pix_mode = PIX_RANDOM;
     pix_ready_percent = 50;
+    wait_all_output();
+    check_counters();
+
+    // long stops at tile ends
+    for (int s = 0; s < 2; s++) begin
+      traffic.offer_random_events(300, 20);
+      traffic.offer_marker(s == 1 ? FRAME_END : STRIP_END);
+    end
+    pix_mode = PIX_TILE_STOPS;
     wait_all_output();
     check_counters();
     finish_test();
@@ -1294,6 +1406,16 @@ module verden_sra_tb;
     end while (!(evt_valid && evt_ready === 1'b1 && pix_valid === 1'b1));
   endtask
 
+  task automatic wait_pix_valid();
+    longint deadline;
+    deadline = core_cycle + 20000;
+    while (pix_valid !== 1'b1) begin
+      @(posedge clk_core);
+      if (core_cycle > deadline)
+        fail("pix_valid did not rise within 20000 cycles of a marker");
+    end
+  endtask
+
   // core reset alone in mid-traffic
   task automatic run_core_reset();
     tap_array_t second_table;
@@ -1352,6 +1474,25 @@ module verden_sra_tb;
     traffic.offer_marker(STRIP_END);
     wait_all_output();
     read_check(APPLY_ADDRESS);
+
+    // evt_ready high and idle, output held, APPLY early after the release
+    traffic.offer_random_events(300, 0);
+    traffic.offer_marker(STRIP_END);
+    wait_events_taken();
+    pix_mode = PIX_STOPPED;
+    wait_pix_valid();
+    repeat (SETTLED_CYCLES + 2) @(posedge clk_core);
+    if (evt_ready !== 1'b1)
+      fail("evt_ready is low with no event offered and the other strip buffer free");
+    #($urandom_range(50, 750) / 1000.0);
+    set_core_reset(1'b0);
+    repeat (16) @(posedge clk_core);
+    #($urandom_range(50, 750) / 1000.0);
+    set_core_reset(1'b1);
+    pix_mode = PIX_ALWAYS;
+    wait_core_up();
+    apply_taps();
+    wait_ready_rise(1000);
 
     // reset at each phase
     for (int delay = 0; delay <= 10; delay++) begin
