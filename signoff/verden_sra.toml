@@ -2,7 +2,7 @@ include = "signoff/verden_sra.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/synth/verden_sra.v"
+synth = "build/flow/1_synth.v"
 odb = "build/flow/6_final.odb"
 gds = "build/flow/6_final.gds"
 
