@@ -5,7 +5,9 @@ package sra_model_pkg;
   localparam int STRIP_ROWS = 64;
   localparam int STRIP_COLUMNS = 512;
   localparam int TILE = 64;
-  localparam int TILES = STRIP_COLUMNS / TILE;
+  localparam int TILES_ACROSS = STRIP_COLUMNS / TILE;
+  localparam int TILES_DOWN = STRIP_ROWS / TILE;
+  localparam int TILES = TILES_ACROSS * TILES_DOWN;
   localparam int OUTPUTS = TILE / 4;
   localparam int TAP_COUNT = TILE;
   localparam int BEATS_PER_COLUMN = OUTPUTS / 4;
@@ -59,12 +61,13 @@ package sra_model_pkg;
     return int'($signed(bits));
   endfunction
 
+  // the tap window holds TAP_COUNT words, and offsets above it are unmapped
   function automatic bit is_tap(logic [11:0] address);
-    return address[11:8] == 4'h1 && address[1:0] == 2'b00;
+    return address >= TAP_ADDRESS && address < TAP_ADDRESS + 12'(4 * TAP_COUNT) && address[1:0] == 2'b00;
   endfunction
 
   function automatic int tap_index(logic [11:0] address);
-    return int'(address[7:2]);
+    return int'(address - TAP_ADDRESS) / 4;
   endfunction
 
   function automatic bit is_mapped(logic [11:0] address);
@@ -99,7 +102,7 @@ package sra_model_pkg;
     bit frame_start;
     byte unsigned count[STRIP_ROWS][STRIP_COLUMNS];
     tap_array_t taps;
-    int row_value[TILES][STRIP_ROWS][OUTPUTS];
+    int row_value[TILES][TILE][OUTPUTS];
     int pixel[TILES][OUTPUTS][OUTPUTS];
     logic [63:0] beat[BEATS_PER_STRIP];
 
@@ -108,6 +111,7 @@ package sra_model_pkg;
     int columns = STRIP_COLUMNS;
     int tile_width = TILE;
     int tiles = TILES;
+    int tiles_across = TILES_ACROSS;
     int outputs = OUTPUTS;
 
     function new(bit frame_start);
@@ -125,35 +129,41 @@ package sra_model_pkg;
       return 1'b0;
     endfunction
 
+    // tiles in raster order
     function void transform(tap_array_t table_values);
       longint sum;
       bit empty_row;
       int index;
+      int top;
+      int left;
       taps = table_values;
 
       // row pass
-      for (int tile = 0; tile < tiles; tile++)
-        for (int row = 0; row < rows; row++) begin
+      for (int tile = 0; tile < tiles; tile++) begin
+        top = tile_width * (tile / tiles_across);
+        left = tile_width * (tile % tiles_across);
+        for (int row = 0; row < tile_width; row++) begin
           empty_row = 1'b1;
           for (int n = 0; n < tile_width; n++)
-            if (count[row][tile_width * tile + n] != 0)
+            if (count[top + row][left + n] != 0)
               empty_row = 1'b0;
           for (int k = 0; k < outputs; k++) begin
             sum = 0;
             if (!empty_row)
               for (int n = 0; n < tile_width; n++)
-                sum += longint'(count[row][tile_width * tile + n]) * longint'(taps[(n - 4 * k) & 63]);
+                sum += longint'(count[top + row][left + n]) * longint'(taps[(n - 4 * k) & (tile_width - 1)]);
             row_value[tile][row][k] = int'(saturate16(round_half_even(sum, ROW_SHIFT)));
           end
         end
+      end
 
       // column pass
       for (int tile = 0; tile < tiles; tile++)
         for (int k = 0; k < outputs; k++)
           for (int m = 0; m < outputs; m++) begin
             sum = 0;
-            for (int row = 0; row < rows; row++)
-              sum += longint'(row_value[tile][row][k]) * longint'(taps[(row - 4 * m) & 63]);
+            for (int row = 0; row < tile_width; row++)
+              sum += longint'(row_value[tile][row][k]) * longint'(taps[(row - 4 * m) & (tile_width - 1)]);
             pixel[tile][m][k] = int'(saturate16(round_half_even(sum, COLUMN_SHIFT)));
           end
 
@@ -166,6 +176,22 @@ package sra_model_pkg;
             if (m % 4 == 3)
               index++;
           end
+    endfunction
+
+    // row results and pixels at 32767 and at -32768
+    function void count_limits(output int limits[4]);
+      limits = '{0, 0, 0, 0};
+      for (int tile = 0; tile < tiles; tile++)
+        for (int k = 0; k < outputs; k++) begin
+          for (int row = 0; row < tile_width; row++) begin
+            limits[0] += int'(row_value[tile][row][k] == 32767);
+            limits[1] += int'(row_value[tile][row][k] == -32768);
+          end
+          for (int m = 0; m < outputs; m++) begin
+            limits[2] += int'(pixel[tile][m][k] == 32767);
+            limits[3] += int'(pixel[tile][m][k] == -32768);
+          end
+        end
     endfunction
   endclass
 

@@ -151,7 +151,7 @@ module verden_sra_tb;
     // words the row reader takes first
     function void offer_first_words(int count);
       for (int i = 0; i < count; i++)
-        offer_event(i % 4, $urandom_range(0, 63));
+        offer_event(i % 4, $urandom_range(0, TILE - 1));
     endfunction
 
     function int other_word_row(int row);
@@ -214,11 +214,11 @@ module verden_sra_tb;
     // isolated single counts
     function void offer_single_counts();
       offer_event(0, 4);
-      offer_event(17, 2 * 64 + 9);
-      offer_event(63, 511);
-      offer_event(33, 5 * 64 + 44);
-      offer_event(33, 5 * 64 + 44);
-      offer_event(8, 7 * 64);
+      offer_event(17, 2 * TILE + 9);
+      offer_event(STRIP_ROWS - 1, STRIP_COLUMNS - 1);
+      offer_event(33, 5 * TILE + TILE / 2 + 12);
+      offer_event(33, 5 * TILE + TILE / 2 + 12);
+      offer_event(8, STRIP_COLUMNS - TILE);
     endfunction
 
     function tap_array_t random_table(int largest);
@@ -237,6 +237,14 @@ module verden_sra_tb;
       for (int i = 0; i < TAP_COUNT; i++)
         values[i] = 100 * i - 3000;
       return values;
+    endfunction
+
+    // rows 0, 3, .. 12 of the tile at column left saturate output 0 of the row pass, and with it pixel (0, 0).
+    // with the extreme table T[i] is 8191 for i mod 3 = 0 and -8192 for i mod 3 = 1, so the sign follows n.
+    function void offer_saturating_tile(int left, bit negative);
+      for (int row = 0; row < 15; row += 3)
+        for (int n = 0; n < 9; n += 3)
+          offer_repeated(row, left + n + int'(negative), 16, 0);
     endfunction
 
     function tap_array_t extreme_table();
@@ -1076,9 +1084,23 @@ module verden_sra_tb;
     finish_test();
   endtask
 
+  function automatic void check_limits_reached(int serial);
+    int limits[4];
+    if (waiting_strips.size() == 0 || waiting_strips[0].serial != serial) begin
+      fail($sformatf("bench: strip %0d is no longer waiting for output", serial));
+      return;
+    end
+    waiting_strips[0].count_limits(limits);
+    if (limits[0] == 0 || limits[1] == 0 || limits[2] == 0 || limits[3] == 0)
+      fail($sformatf("bench: strip %0d misses a 16-bit limit (row results %0d high %0d low, pixels %0d high %0d low)",
+                     serial, limits[0], limits[1], limits[2], limits[3]));
+  endfunction
+
   // saturation and counters
   task automatic run_counters();
     // saturating counts and passes
+    traffic.offer_saturating_tile(STRIP_COLUMNS - 2 * TILE, 1'b0);
+    traffic.offer_saturating_tile(STRIP_COLUMNS - TILE, 1'b1);
     traffic.offer_repeated(5, 100, 20, 30);
     traffic.offer_repeated(6, 101, 16, 30);
     for (int nibble = 0; nibble < 32; nibble++)
@@ -1089,6 +1111,7 @@ module verden_sra_tb;
     traffic.offer_random_events(300, 20);
     traffic.offer_marker(STRIP_END);
     check_counters();
+    check_limits_reached(0);
 
     // single clear bits
     write_register(COUNT_CLEAR_ADDRESS, 32'h1);
@@ -1175,9 +1198,11 @@ module verden_sra_tb;
       @(posedge clk_core);
 
     // a tap write after the row pass has reloaded and before the column pass starts the tile must not reach it
-    repeat (500) @(posedge clk_core);
+    repeat (TILE * TILE / 8) @(posedge clk_core);
     row_pass_took(2);
     write_register(tap_address(0), tap_word(-second_table[0]));
+    if (last_started_serial >= 2)
+      fail("bench: the tap write meant for the first tile of strip 2 completed after its first pixel");
 
     // disarm by a tap write
     wait_strip_started(2);
@@ -1201,7 +1226,7 @@ module verden_sra_tb;
     int read_id;
     ahb_result_t result;
     ahb_result_t readback;
-    index = $urandom_range(1, 62);
+    index = $urandom_range(1, TAP_COUNT - 2);
     old_value = regs.master[index];
     new_value = tap_from_bits(14'(old_value) ^ 14'h2a5);
     id = requests.push(tap_address(index), 1'b1, tap_word(new_value), HSIZE_WORD, HTRANS_NONSEQ, 1'b1, 0, CHECK_NONE);
@@ -1248,7 +1273,7 @@ module verden_sra_tb;
     int index;
     int id;
     ahb_result_t result;
-    index = $urandom_range(0, 63);
+    index = $urandom_range(0, TAP_COUNT - 1);
     id = requests.push(tap_address(index), 1'b0, 32'd0, HSIZE_WORD, HTRANS_NONSEQ, 1'b1, 0, CHECK_NONE);
     wait_presented(id);
     if (fabric) begin
@@ -1266,7 +1291,7 @@ module verden_sra_tb;
       set_core_reset(1'b1);
       wait_core_up();
     end
-    read_okay(tap_address((index + 1 + $urandom_range(0, 61)) % 64));
+    read_okay(tap_address((index + 1 + $urandom_range(0, TAP_COUNT - 3)) % TAP_COUNT));
     ahb_wait(id, result);
     if (!result.error && !result.aborted && result.read_data !== 32'(regs.master[index]))
       fail($sformatf("tap %0d read completed with OKAY and %h, expected %h (reset %0d cycles in)", index,
@@ -1402,7 +1427,7 @@ module verden_sra_tb;
     int write_id;
     int read_id;
     ahb_result_t result;
-    index = $urandom_range(0, 63);
+    index = $urandom_range(0, TAP_COUNT - 1);
     @(posedge clk_fabric);
     #0.1;
     fabric_reset_request = 1'b1;
@@ -1482,6 +1507,10 @@ module verden_sra_tb;
     unmapped = '{12'h014, 12'h018, 12'h01c, 12'h02c, 12'h030, 12'h040, 12'h0fc, 12'h200, 12'h204, 12'h400,
                  12'h800, 12'hffc};
     misaligned = '{12'h001, 12'h002, 12'h003, 12'h00d, 12'h022, 12'h101, 12'h102, 12'h1ff};
+
+    // offsets past the tap table
+    unmapped.push_back(tap_address(TAP_COUNT));
+    unmapped.push_back(tap_address(2 * TAP_COUNT - 1));
     foreach (unmapped[i]) begin
       expect_error(unmapped[i], 1'b0, HSIZE_WORD);
       expect_error(unmapped[i], 1'b1, HSIZE_WORD);
@@ -1499,6 +1528,7 @@ module verden_sra_tb;
       end
     for (int i = 0; i < 8; i++)
       read_check(tap_address(i));
+    read_check(tap_address(TAP_COUNT - 1));
     read_check(APPLY_ADDRESS);
 
     // IDLE transfers
@@ -1556,17 +1586,17 @@ module verden_sra_tb;
       0: read_check(ID_ADDRESS);
       1: read_check(GEOMETRY_ADDRESS);
       2: read_check(STATUS_ADDRESS);
-      3: read_check(tap_address($urandom_range(0, 63)));
+      3: read_check(tap_address($urandom_range(0, TAP_COUNT - 1)));
       4: read_check(EVENT_COUNT_ADDRESS + 12'(4 * $urandom_range(0, 2)));
       5: read_check(APPLY_ADDRESS);
       6: begin
-        ids.push_back(requests.push(tap_address($urandom_range(0, 63)), 1'($urandom), $urandom, HSIZE_WORD,
+        ids.push_back(requests.push(tap_address($urandom_range(0, TAP_COUNT - 1)), 1'($urandom), $urandom, HSIZE_WORD,
                                     HTRANS_NONSEQ, 1'b0, $urandom_range(0, 6)));
-        ids.push_back(requests.push(tap_address($urandom_range(0, 63)), 1'b0, 32'd0));
+        ids.push_back(requests.push(tap_address($urandom_range(0, TAP_COUNT - 1)), 1'b0, 32'd0));
         wait_all(ids);
       end
       7: if (last_started_serial >= 0)
-        write_register(tap_address($urandom_range(0, 63)), tap_word($urandom_range(0, 16383) - 8192));
+        write_register(tap_address($urandom_range(0, TAP_COUNT - 1)), tap_word($urandom_range(0, 16383) - 8192));
       8: write_register(COUNT_CLEAR_ADDRESS, 32'($urandom_range(0, 7)));
       default: expect_error(12'h030 + 12'(4 * $urandom_range(0, 3)), 1'($urandom), HSIZE_WORD);
     endcase
