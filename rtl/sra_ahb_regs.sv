@@ -30,6 +30,7 @@ module sra_ahb_regs #(
   logic [9:0]  word;
   logic        fabric_hit;
   logic        core_hit;
+  logic        tap_hit;
   logic        legal;
   logic [1:0]  fabric_index;
   logic [31:0] fabric_value;
@@ -38,7 +39,8 @@ module sra_ahb_regs #(
   assign transfer = ahb_hsel && ahb_hready && ahb_htrans[1];
   assign word = ahb_haddr[11:2];
   assign fabric_hit = word <= 10'd2;
-  assign core_hit = word == 10'd3 || word == 10'd4 || (word >= 10'd8 && word <= 10'd10) || word[9:6] == 4'd1;
+  assign tap_hit = word >= 10'd64 && word < 10'(64 + TILE);
+  assign core_hit = word == 10'd3 || word == 10'd4 || (word >= 10'd8 && word <= 10'd10) || tap_hit;
   assign legal = ahb_hsize == 3'b010 && ahb_haddr[1:0] == 2'b00 && (fabric_hit || core_hit);
 
   assign fabric_index = ahb_haddr[3:2];

@@ -1,19 +1,22 @@
-module sra_core_regs (
-  input  logic             clk,
-  input  logic             rst_logic,
-  input  logic             scan_en,
-  input  logic             access_strobe,
-  input  logic             access_write,
-  input  logic [6:0]       access_address,
-  input  logic [13:0]      access_wdata,
-  output logic [31:0]      read_value,
-  output logic [64*14-1:0] taps,
-  output logic             reload_armed,
-  output logic             taps_valid,
-  input  logic             reload_take,
-  input  logic             count_event,
-  input  logic             count_stall,
-  input  logic [2:0]       count_sat
+module sra_core_regs #(
+  parameter  int TILE = 64,
+  localparam int TAP_BITS = $clog2(TILE)
+) (
+  input  logic               clk,
+  input  logic               rst_logic,
+  input  logic               scan_en,
+  input  logic               access_strobe,
+  input  logic               access_write,
+  input  logic [6:0]         access_address,
+  input  logic [13:0]        access_wdata,
+  output logic [31:0]        read_value,
+  output logic [TILE*14-1:0] taps,
+  output logic               reload_armed,
+  output logic               taps_valid,
+  input  logic               reload_take,
+  input  logic               count_event,
+  input  logic               count_stall,
+  input  logic [2:0]         count_sat
 );
 
   localparam logic [6:0] APPLY_WORD = 7'h03;
@@ -40,12 +43,14 @@ module sra_core_regs (
   assign apply = write_strobe && access_address == APPLY_WORD && access_wdata[0];
   assign clear = (write_strobe && access_address == CLEAR_WORD) ? access_wdata[2:0] : 3'd0;
 
-  sra_tap_table u_taps (
+  sra_tap_table #(
+    .TILE(TILE)
+  ) u_taps (
     .clk         (clk),
     .rst_logic   (rst_logic),
     .scan_en     (scan_en),
     .tap_write   (tap_write),
-    .tap_index   (access_address[5:0]),
+    .tap_index   (access_address[TAP_BITS-1:0]),
     .tap_value   (access_wdata),
     .apply       (apply),
     .reload_take (reload_take),
@@ -67,7 +72,7 @@ module sra_core_regs (
   );
 
   // read mux
-  assign tap_read = taps[14*access_address[5:0] +: 14];
+  assign tap_read = taps[14*access_address[TAP_BITS-1:0] +: 14];
   assign tap_signed = {{18{tap_read[13]}}, tap_read};
 
   always_comb begin

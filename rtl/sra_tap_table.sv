@@ -1,24 +1,27 @@
-module sra_tap_table (
-  input  logic             clk,
-  input  logic             rst_logic,
-  input  logic             scan_en,
-  input  logic             tap_write,
-  input  logic [5:0]       tap_index,
-  input  logic [13:0]      tap_value,
-  input  logic             apply,
-  input  logic             reload_take,
-  output logic [64*14-1:0] taps,
-  output logic             reload_armed,
-  output logic             taps_valid
+module sra_tap_table #(
+  parameter  int TILE = 64,
+  localparam int TAP_BITS = $clog2(TILE)
+) (
+  input  logic                clk,
+  input  logic                rst_logic,
+  input  logic                scan_en,
+  input  logic                tap_write,
+  input  logic [TAP_BITS-1:0] tap_index,
+  input  logic [13:0]         tap_value,
+  input  logic                apply,
+  input  logic                reload_take,
+  output logic [TILE*14-1:0]  taps,
+  output logic                reload_armed,
+  output logic                taps_valid
 );
 
   // master table
-  for (genvar i = 0; i < 64; i++) begin : g_word
+  for (genvar i = 0; i < TILE; i++) begin : g_word
     logic        word_enable;
     logic        word_clk;
     logic [13:0] word;
 
-    assign word_enable = tap_write && tap_index == 6'(i);
+    assign word_enable = tap_write && tap_index == TAP_BITS'(i);
 
     sra_clock_gate u_gate (
       .clk        (clk),

@@ -31,35 +31,35 @@ module verden_sra #(
   output logic [15:0] scan_out
 );
 
-  logic             rst_port;
-  logic             rst_logic;
-  logic             pts_valid;
-  logic [15:0]      pts_data;
-  logic             pts_first;
-  logic             pts_frame;
-  logic             pts_ready;
-  logic             count_event;
-  logic             count_stall;
-  logic [2:0]       count_sat;
+  logic               rst_port;
+  logic               rst_logic;
+  logic               pts_valid;
+  logic [15:0]        pts_data;
+  logic               pts_first;
+  logic               pts_frame;
+  logic               pts_ready;
+  logic               count_event;
+  logic               count_stall;
+  logic [2:0]         count_sat;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic             init_done;
+  logic               init_done;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [64*14-1:0] taps;
-  logic             reload_armed;
-  logic             reload_take;
-  logic             taps_valid;
-  logic             core_request;
-  logic             core_write;
-  logic [6:0]       core_address;
-  logic             core_done;
-  logic             core_error;
-  logic [31:0]      core_rdata;
-  logic             core_up;
-  logic             access_strobe;
-  logic             access_write;
-  logic [6:0]       access_address;
-  logic [13:0]      access_wdata;
-  logic [31:0]      read_value;
+  logic [TILE*14-1:0] taps;
+  logic               reload_armed;
+  logic               reload_take;
+  logic               taps_valid;
+  logic               core_request;
+  logic               core_write;
+  logic [6:0]         core_address;
+  logic               core_done;
+  logic               core_error;
+  logic [31:0]        core_rdata;
+  logic               core_up;
+  logic               access_strobe;
+  logic               access_write;
+  logic [6:0]         access_address;
+  logic [13:0]        access_wdata;
+  logic [31:0]        read_value;
 
   // scan chains are stitched after synthesis
   assign scan_out = 16'd0;
@@ -108,7 +108,7 @@ module verden_sra #(
     .pts_first   (pts_first),
     .pts_frame   (pts_frame),
     .pts_ready   (pts_ready),
-    .taps        (taps[TILE*14-1:0]),
+    .taps        (taps),
     .reload_armed(reload_armed),
     .reload_take (reload_take),
     .pix_valid   (pix_valid),
@@ -160,7 +160,9 @@ module verden_sra #(
     .read_value    (read_value)
   );
 
-  sra_core_regs u_core_regs (
+  sra_core_regs #(
+    .TILE(TILE)
+  ) u_core_regs (
     .clk           (clk_core),
     .rst_logic     (rst_logic),
     .scan_en       (scan_en),
