@@ -1,5 +1,5 @@
 module sra_ahb_regs #(
-  parameter int TILE = 64
+  parameter int TILE = 32
 ) (
   input  logic        clk,
   input  logic        rst_n,

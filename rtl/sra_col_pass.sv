@@ -1,5 +1,5 @@
 module sra_col_pass #(
-  parameter  int TILE = 64,
+  parameter  int TILE = 32,
   localparam int ROW_BITS = $clog2(TILE)
 ) (
   input  logic                clk,

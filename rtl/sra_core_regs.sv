@@ -1,5 +1,5 @@
 module sra_core_regs #(
-  parameter  int TILE = 64,
+  parameter  int TILE = 32,
   localparam int TAP_BITS = $clog2(TILE)
 ) (
   input  logic               clk,

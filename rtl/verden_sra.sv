@@ -1,5 +1,5 @@
 module verden_sra #(
-  parameter int TILE = 64
+  parameter int TILE = 32
 ) (
   input  logic        clk_core,
   input  logic        clk_fabric,

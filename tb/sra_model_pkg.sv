@@ -4,7 +4,7 @@ package sra_model_pkg;
 
   localparam int STRIP_ROWS = 64;
   localparam int STRIP_COLUMNS = 512;
-  localparam int TILE = 64;
+  localparam int TILE = 32;
   localparam int TILES_ACROSS = STRIP_COLUMNS / TILE;
   localparam int TILES_DOWN = STRIP_ROWS / TILE;
   localparam int TILES = TILES_ACROSS * TILES_DOWN;
