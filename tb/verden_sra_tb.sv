@@ -241,10 +241,11 @@ module verden_sra_tb;
 
     // rows 0, 3, .. 12 of the tile at column left saturate output 0 of the row pass, and with it pixel (0, 0).
     // with the extreme table T[i] is 8191 for i mod 3 = 0 and -8192 for i mod 3 = 1, so the sign follows n.
+    // the gaps make most increments read the macro rather than the forward register, at every count.
     function void offer_saturating_tile(int left, bit negative);
       for (int row = 0; row < 15; row += 3)
         for (int n = 0; n < 9; n += 3)
-          offer_repeated(row, left + n + int'(negative), 16, 0);
+          offer_repeated(row, left + n + int'(negative), 16, 60);
     endfunction
 
     function tap_array_t extreme_table();
