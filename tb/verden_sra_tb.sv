@@ -394,7 +394,8 @@ module verden_sra_tb;
   int            pix_ready_percent = 50;
   int            burst_left = 0;
   bit            burst_ready = 1'b1;
-  int            stop_beat = 56;
+  int            stop_beat = BEATS_PER_TILE - 8;
+  int            tile_stops = 0;
   int            stop_left = 0;
   int            stopped_tile = -1;
 
@@ -694,8 +695,9 @@ module verden_sra_tb;
         else if (pix_valid === 1'b1 && pix_ready && beat_index % BEATS_PER_TILE == stop_beat &&
                  output_tile != stopped_tile) begin
           stopped_tile = output_tile;
+          tile_stops++;
           stop_left = $urandom_range(1300, 1800);
-          stop_beat = $urandom_range(52, 59);
+          stop_beat = BEATS_PER_TILE - $urandom_range(5, 12);
         end
         pix_ready <= stop_left == 0;
       end
@@ -1277,6 +1279,8 @@ module verden_sra_tb;
     end
     pix_mode = PIX_TILE_STOPS;
     wait_all_output();
+    if (tile_stops < 4)
+      fail($sformatf("pix_ready stopped in %0d tiles, the back-pressure run needs at least 4", tile_stops));
     check_counters();
     finish_test();
   endtask
