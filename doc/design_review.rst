@@ -111,7 +111,7 @@ Verden-SRA interface specification. A bench run is named test=NAME.
      - The plan did not fix the direction of tap rotation, so a ring loaded the other way gives the mirrored
        transform.
      - medium
-     - The interface formulas (output k uses T[(n - 4k) mod 64]) and the ring loads of the specification fix it.
+     - The interface formulas (output k uses T[(n - 4k) mod 32]) and the ring loads of the specification fix it.
      - test=taps
    * - S6
      - Software could not read the strip geometry over AHB.

@@ -5,7 +5,7 @@ Verden-SRA interface specification
 ``verden_sra`` has two clock domains. Event ingress and pixel output run on clk_core (909 ps). The AHB-Lite register
 slave runs on clk_fabric (2.5 ns), which is asynchronous to clk_core. Each domain has its own reset. Events are
 counted into strips, each closed strip is transformed into 16 x 128 pixels, and the pixels leave in a fixed order.
-TILE is 64 throughout.
+TILE is 32 throughout.
 
 
 Ports
@@ -108,19 +108,20 @@ Pixel output
 Arithmetic
 ----------
 
-A strip is 64 grid rows by 512 grid columns, which form eight tiles of 64 x 64. Tile t holds grid columns 64t to
-64t+63. The output of a tile is 16 x 16 pixels P[m][k], with pixel row m = 0 to 15 and pixel column k = 0 to 15, and
-pixel (m, k) of tile t is pixel column 16t + k of the band.
+A strip is 64 grid rows by 512 grid columns, which form 32 tiles of 32 x 32 in two rows of 16. Tile t = 16u + v
+(u = 0 or 1, v = 0 to 15) holds grid rows 32u to 32u+31 and grid columns 32v to 32v+31. The output of a tile is 8 x 8
+pixels P[m][k], with pixel row m = 0 to 7 and pixel column k = 0 to 7, and pixel (m, k) of tile t is pixel row 8u + m
+and pixel column 8v + k of the band.
 
-The taps T[0] to T[63] are 14-bit two's complement numbers with 13 fraction bits. For tile row r (0 to 63) of tile t,
-with x[n] = count[r][64t + n] for n = 0 to 63, the row pass gives::
+The taps T[0] to T[31] are 14-bit two's complement numbers with 13 fraction bits. For tile row r (0 to 31) of tile t,
+with x[n] = count[32u + r][32v + n] for n = 0 to 31, the row pass gives::
 
-   A[r][k] = sum over n = 0..63 of x[n] * T[(n - 4k) mod 64]
+   A[r][k] = sum over n = 0..31 of x[n] * T[(n - 4k) mod 32]
    R[r][k] = sat16(rhe(A[r][k], 3))
 
 and for pixel column k the column pass gives::
 
-   B[m][k] = sum over r = 0..63 of R[r][k] * T[(r - 4m) mod 64]
+   B[m][k] = sum over r = 0..31 of R[r][k] * T[(r - 4m) mod 32]
    P[m][k] = sat16(rhe(B[m][k], 15))
 
 The sums are exact integers. R has 10 fraction bits and P has 8. The rounding and saturation are::
@@ -134,12 +135,12 @@ All tiles of a frame use one tap table in both passes (see Registers for the rel
 Beat order
 ----------
 
-Strips come out in order. Within a strip the tiles go from t = 0 to 7, within a tile the pixel columns from k = 0 to
-15, and within a column four beats q = 0 to 3. Beat q carries pixel rows m = 4q + j for j = 0 to 3, with P[4q+j][k]
-in ``pix_data[16j+15:16j]``. A tile is 64 beats and a strip is 512 beats.
+Strips come out in order. Within a strip the tiles go from t = 0 to 31, within a tile the pixel columns from k = 0 to
+7, and within a column two beats q = 0 and 1. Beat q carries pixel rows m = 4q + j for j = 0 to 3, with P[4q+j][k] in
+``pix_data[16j+15:16j]``. A tile is 16 beats and a strip is 512 beats.
 
 For example, the first beat of a strip carries P[0][0] to P[3][0] of tile 0 in bits 15:0, 31:16, 47:32 and 63:48, and
-the fifth beat carries P[0][1] to P[3][1].
+the third beat carries P[0][1] to P[3][1].
 
 Back-pressure on ``pix_ready`` stops the transform, then the reading of the closed strip, and finally ``evt_ready``
 (see Requests that meet). Nothing is dropped.
@@ -157,8 +158,8 @@ answered.
 Offset                 Name          Access Domain Reset value    Contents
 ====================== ============= ====== ====== ============== =====================================================
 0x000                  ID            RO     fabric 0x5352_0001    block identifier
-0x004                  GEOMETRY      RO     fabric 0x0402_0040    [7:0] strip rows (64), [19:8] strip columns (512),
-                                                                  [27:20] TILE (64), other bits 0
+0x004                  GEOMETRY      RO     fabric 0x0202_0040    [7:0] strip rows (64), [19:8] strip columns (512),
+                                                                  [27:20] TILE (32), other bits 0
 0x008                  STATUS        RO     fabric 0x0000_0000    [0] core_up, other bits 0
 0x00C                  APPLY         RW     core   0x0000_0000    a write with [0] set arms a reload. Read [0] armed,
                                                                   [1] taps_valid, other bits 0
@@ -168,7 +169,7 @@ Offset                 Name          Access Domain Reset value    Contents
 0x024                  STALL_COUNT   RO     core   0x0000_0000    clk_core cycles with ``evt_valid`` high and
                                                                   ``evt_ready`` low while the core is out of reset
 0x028                  SAT_COUNT     RO     core   0x0000_0000    increments that found 15
-0x100 + 4i, i = 0..63  TAP[i]        RW     core   none           write: T[i] = ``hwdata[13:0]``. Read: T[i]
+0x100 + 4i, i = 0..31  TAP[i]        RW     core   none           write: T[i] = ``hwdata[13:0]``. Read: T[i]
                                                                   sign-extended to 32 bits
 ====================== ============= ====== ====== ============== =====================================================
 
@@ -183,7 +184,8 @@ Access rules
   OKAY without wait states and have no effect.
 * A legal transfer has ``ahb_hsize`` = 3'b010, ``ahb_haddr[1:0]`` = 2'b00 and an offset in the table above. Any other
   transfer gets the two-cycle ERROR response (``ahb_hresp`` high with ``ahb_hreadyout`` low, then ``ahb_hresp`` high
-  with ``ahb_hreadyout`` high) and has no effect.
+  with ``ahb_hreadyout`` high) and has no effect. This includes offsets 0x180 to 0x1FC above the tap table, also while
+  the core is in reset.
 * Writes to read-only registers are ignored and get OKAY. Reads of write-only bits return 0.
 * An access to a core register gets ERROR if STATUS.core_up is 0 in its address phase, or if core_up falls while the
   access waits. This applies to reads and writes of all core offsets. Such an access has taken effect completely or

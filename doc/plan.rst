@@ -6,7 +6,7 @@ Verden-SRA is one slice of the back-end of the cryo-EM counting camera. The back
 128-column band of the 4,096 x 4,096 counting sensor, which runs at 500 frames/s. A slice takes the centroided
 electron events of its band from the front end, counts them into a grid oversampled four times in each direction, and
 turns each finished strip of that grid into physical pixels by Fourier cropping. The cropping is a row pass and a
-column pass, each equivalent to a 16 x 64 tap matrix applied to 64-point vectors. The pixels go to the fraction
+column pass, each equivalent to an 8 x 32 tap matrix applied to 32-point vectors. The pixels go to the fraction
 accumulator. The block is hardened flat on ASAP7 as the single level ``verden_sra``, with ten SRAM macros.
 
 The behaviour at the ports and registers is specified in the Verden-SRA interface specification. This document covers
@@ -34,8 +34,8 @@ Strip period at 909 ps        8,594 cycles      7.8125 us / 909 ps
 Cycles a strip may take       8,590             requirement, a few cycles inside the strip period
 ============================  ================  =================================================
 
-The 8,590-cycle limit leaves 398 cycles above the 8,192 that the row pass needs. They pay for the eight tile
-hand-overs in the transpose and the hand-over between the two strip buffers (see Throughput).
+The 8,590-cycle limit leaves 398 cycles above the 8,192 that the row pass needs. They pay for the 32 tile hand-overs
+in the transpose and the hand-over between the two strip buffers (see Throughput).
 
 clk_fabric runs at 400 MHz (2.5 ns) and is asynchronous to clk_core. It carries only the AHB-Lite slave.
 
@@ -43,24 +43,25 @@ clk_fabric runs at 400 MHz (2.5 ns) and is asynchronous to clk_core. It carries 
 Sizes
 =====
 
-===============  =================================  =========================================
+===============  =================================  ==================================================
 Item             Size                               Derivation
-===============  =================================  =========================================
+===============  =================================  ==================================================
 Strip            64 x 512 grid points               4-bit counts, 131,072 bits
 Strip buffer     4 banks of 256 x 128 bits          131,072 bits, one strip
 Bank b           grid rows with r[1:0] = b          16 rows x 512 columns, 32 counts per word
-Tile             TILE x TILE = 64 x 64 grid points  tile t holds grid columns 64t to 64t+63
-Tiles per strip  8                                  512 / 64
-Pixels per tile  16 x 16                            TILE / 4 in each direction
-Transpose tile   64 x 256 bits                      64 rows of sixteen 16-bit row-pass values
-===============  =================================  =========================================
+Tile             TILE x TILE = 32 x 32 grid points  tile t = 16u + v holds grid rows 32u to 32u+31 and
+                                                    grid columns 32v to 32v+31
+Tiles per strip  32                                 two rows of 16, 64 / 32 by 512 / 32
+Pixels per tile  8 x 8                              TILE / 4 in each direction
+Transpose tile   32 x 128 bits                      32 rows of eight 16-bit row-pass values
+===============  =================================  ==================================================
 
-TILE is the sizing parameter, a power of two from 32 to 64, with 64 as the default and the only value that is built.
-It sets the ring length (TILE slots), the number of row-pass products (TILE a cycle) and the outputs per vector (TILE
-/ 4). Throughput stays at four grid points a cycle either way. At TILE = 32 a strip holds two rows of 16 tiles, which
-are processed in raster order, each giving 8 x 8 pixels, and the passes use taps T[0] to T[31]. The RTL must stay
-correct at 32 so that trial synthesis can use it. The rest of this document and the interface specification assume
-TILE = 64.
+TILE is the sizing parameter, a power of two from 32 to 64. It sets the ring length (TILE slots), the number of
+row-pass products (TILE a cycle) and the outputs per vector (TILE / 4). Throughput stays at four grid points a cycle
+at either size. Trial synthesis gave 105,801 cells at TILE = 64 and 61,483 cells at TILE = 32 (run 1 and run 2 in
+the runs table). TILE = 32 comes nearest the planned 50,000 cells, so the block is built at TILE = 32, and the planned
+size is corrected to about 62,000 cells. The tiles of a strip are processed in raster order. The rest of this
+document and the interface specification give the figures at TILE = 32.
 
 
 Units and hierarchy
@@ -230,10 +231,10 @@ to 4).
 Row reader
 ==========
 
-The row reader streams the READ buffer tile by tile. For t = 0 to 7 and r = 0 to 63 it reads bank r[1:0] at words
-{r[5:2], 2t} and {r[5:2], 2t+1}, and writes zero to each word after reading it. Point n of the tile row (n = 0 to 63)
-is nibble n mod 32 of word n / 32. The read data of each bank is registered in the channel beside the bank before the
-bank select, which keeps the 218 ps access and the wire to the south band in separate cycles.
+The row reader streams the READ buffer tile by tile. For tile t = 16u + v it reads grid rows g = 32u to 32u+31 from
+bank g[1:0] at word {g[5:2], v}, one word a tile row, and writes zero to each word after reading it. Point n of the
+tile row (n = 0 to 31) is nibble n of the word. The read data of each bank is registered in the channel beside the
+bank before the bank select, which keeps the 218 ps access and the wire to the south band in separate cycles.
 
 The points go to the row pass as a valid/ready stream of four points a beat.
 
@@ -241,93 +242,94 @@ The points go to the row pass as a valid/ready stream of four points a beat.
 Signal     Width  Meaning
 =========  =====  ====================================================================
 pts_valid  1      beat valid
-pts_data   16     points 4c+j of the tile row in bits 4j+3 to 4j, for beat c = 0 to 15
+pts_data   16     points 4c+j of the tile row in bits 4j+3 to 4j, for beat c = 0 to 7
 pts_first  1      first beat of a tile
 pts_frame  1      the tile is the first tile of a frame (valid with ``pts_first``)
 pts_ready  1      the row pass takes the beat
 =========  =====  ====================================================================
 
-A tile row is 16 beats, a tile 1,024 and a strip 8,192. Each bank sees four accesses (two reads and two clears) in
-every 64 cycles, so the reader prefetches ahead of the row pass and streams a strip without gaps. The buffer becomes
-FREE when the last clear of tile 7 is written.
+A tile row is 8 beats, a tile 256 and a strip 8,192. Each bank sees one read and one clear in every 32 cycles, so
+the reader prefetches ahead of the row pass and streams a strip without gaps. The buffer becomes FREE when the last
+clear of tile 31 is written.
 
 
 Row pass
 ========
 
-The row pass holds a tap ring of 64 slots of 14 bits. Multiplier (k, j), for output k = 0 to 15 and j = 0 to 3, takes
-point j of the beat and slot 4k+j. On a reload the ring is loaded with slot 4k+j = T[(j - 4k) mod 64]. Each accepted
-beat rotates the ring four slots towards higher slots (slot s takes slot s-4 mod 64), and after the 16 beats of a
-tile row it is back at its load position. Each multiplier takes its tap from one fixed slot, so the tap table has no
-fan-out to the 64 multipliers.
+The row pass holds a tap ring of 32 slots of 14 bits. Multiplier (k, j), for output k = 0 to 7 and j = 0 to 3, takes
+point j of the beat and slot 4k+j. On a reload the ring is loaded with slot 4k+j = T[(j - 4k) mod 32]. Each accepted
+beat rotates the ring four slots towards higher slots (slot s takes slot s-4 mod 32), and after the 8 beats of a tile
+row it is back at its load position. Each multiplier takes its tap from one fixed slot, so the tap table has no
+fan-out to the 32 multipliers.
 
-The pipeline registers the 64 products (4-bit unsigned by 14-bit signed, 18 bits), then the 16 sums of four (20
-bits), then the 16 accumulators (24 bits). Valid bits travel with the data and nothing inside the pipeline stalls.
-``pts_ready`` gates only the first beat of a tile row, and is high when the transpose macro owned by the row pass can
-take the row. After the 16th beat of row r the accumulators are rounded half-even by 3 bits and saturated to 16 bits,
-and the 16 values are written as one 256-bit word (value k in bits 16k+15 to 16k) to address r of the transpose
-macro.
+The pipeline registers the 32 products (4-bit unsigned by 14-bit signed, 18 bits), then the 8 sums of four (20 bits),
+then the 8 accumulators (24 bits). Valid bits travel with the data and nothing inside the pipeline stalls.
+``pts_ready`` gates only the first beat of a tile, and is high there when the next transpose macro is free to take
+the tile. After the 8th beat of row r the accumulators are rounded half-even by 3 bits and saturated to 16 bits, and
+the 8 values are written as one 128-bit row (value k in bits 16k+15 to 16k) to address r of the transpose macro.
 
 The ring reloads at the first beat of a tile that carries ``pts_frame`` while a reload is armed. At that edge the
 ring is loaded from the master table, the master table is copied into the shadow table of the column pass,
 ``reload_take`` clears the arm, and the tile is tagged in the transpose so that the column pass loads its ring from
 the shadow when it starts the same tile. The shadow cannot be overwritten before the column pass has taken it,
-because a frame is at least one strip of eight tiles and the column pass is at most one tile behind.
+because a frame is at least one strip of 32 tiles and the column pass is at most one tile behind.
 
 The ring slots, products, sum and accumulator of output k are in one instance of ``sra_row_slice``, found as
-``u_transform.u_row_pass.g_slice[k].u_slice``, so that the placement script can place them in slice column k.
+``u_transform.u_row_pass.g_slice[k].u_slice`` (k = 0 to 7), so that the placement script can place them in slice
+column k.
 
 
 Transpose
 =========
 
 The transpose holds two fakeram7_64x256 macros in a ping-pong of tiles. Each macro is FILLING (the row pass writes
-rows 0 to 63), FULL, DRAINING (the column pass reads it) and then free again. Each macro carries the load-new-taps
-tag of its tile. The read data is registered before the 16-bit value select. Each macro has one writer or one reader
-at a time, so the two passes never meet on a macro.
+rows 0 to 31), FULL, DRAINING (the column pass reads it) and then free again. A row goes to bits 127:0 of its address
+with bits 255:128 written as zero, so only addresses 0 to 31 of each macro are used. Each macro carries the
+load-new-taps tag of its tile. The read data is registered before the 16-bit value select. Each macro has one writer
+or one reader at a time, so the two passes never meet on a macro.
 
 
 Column pass
 ===========
 
-The column pass works on one pixel column k of the tile at a time. For 64 cycles it reads transpose address r = 0 to
-63 and takes value k as y[r]. Its ring of 64 slots of 14 bits is loaded from the shadow table with slot s = T[(-s)
-mod 64], rotates one slot a cycle towards higher slots, and multiplier m takes slot 4m. The 16 products (16 by 14
-bits, 30 bits) feed 16 accumulators of 36 bits. The multiply may be split over two pipeline stages. After 64 cycles
-the accumulators are rounded half-even by 15 bits and saturated to 16 bits, and the 16 pixels of column k go to the
-output stage.
+The column pass works on one pixel column k of the tile at a time. For 32 cycles it reads transpose address r = 0 to
+31 and takes value k as y[r]. Its ring of 32 slots of 14 bits is loaded from the shadow table with slot s = T[(-s)
+mod 32], rotates one slot a cycle towards higher slots, and multiplier m takes slot 4m. The 8 products (16 by 14
+bits, 30 bits) feed 8 accumulators of 36 bits. Each multiplier is a Baugh-Wooley carry-save tree whose sum and carry
+are registered and added in the next stage, two cycles in all. After 32 cycles the accumulators are rounded half-even
+by 15 bits and saturated to 16 bits, and the 8 pixels of column k go to the output stage.
 
-A column starts only when the output stage has room for its 16 pixels, so the pipeline never stops in mid-column. A
-tile takes 16 x 64 = 1,024 cycles, the same as the row pass. Output m is one instance of ``sra_col_slice``, found as
-``u_transform.u_col_pass.g_slice[m].u_slice``.
+A column starts only when the output stage has room for its 8 pixels, so the pipeline never stops in mid-column. A
+tile takes 8 x 32 = 256 cycles, the same as the row pass. Output m is one instance of ``sra_col_slice``, found as
+``u_transform.u_col_pass.g_slice[m].u_slice`` (m = 0 to 7).
 
 
 Output stage
 ============
 
-The output stage holds up to two columns of 16 pixels and sends four beats a column. ``pix_valid`` and ``pix_data``
+The output stage holds up to two columns of 8 pixels and sends two beats a column. ``pix_valid`` and ``pix_data``
 are registers behind a skid buffer, so ``pix_ready`` reaches only the skid buffer's control within the cycle.
 
 
 Throughput
 ==========
 
-The row pass sets the pace at 1,024 cycles a tile. The column pass cannot start a tile until the row pass has written
-row 63 of it, and the row pass cannot start the tile after next until the column pass has drained that macro. Each
-tile therefore costs 1,024 cycles plus the row-pass latency from its last beat to the write of row 63 and the
-hand-over of the macro. The strip hand-over adds the reader's start-up. These gaps must stay within the 398 cycles of
-margin per strip, an average of 44 cycles for each of the nine hand-overs. The sustained workload run measures the
-result (``strip_cycles``).
+The row pass sets the pace at 256 cycles a tile. The column pass cannot start a tile until the row pass has written
+row 31 of it, and the row pass cannot start the tile after next until the column pass has drained that macro. Each
+tile therefore costs 256 cycles plus the row-pass latency from its last beat to the write of row 31 and the hand-over
+of the macro. The strip hand-over adds the reader's start-up. These gaps must stay within the 398 cycles of margin
+per strip, an average of 12 cycles for each of the 33 hand-overs. The sustained workload run measures the result
+(``strip_cycles``) as 8,304 cycles, 112 over the 8,192 of the row pass.
 
 
 Arithmetic
 ==========
 
-Each pass is specified as a 16 x 64 matrix M with M[k][n] = T[(n - 4k) mod 64]. Each row of M is the tap table
-rotated four places further than the row above. The row pass applies M to each 64-point tile row and the column pass
-applies M to each 64-value tile column of row-pass results. Sums are exact integers, each pass rounds half-even once
-and saturates to 16 bits. The element formulas and the rounding rule are given in the interface specification,
-section Pixel output. The hardware widths follow from the ranges.
+Each pass is specified as a (TILE / 4) x TILE matrix M with M[k][n] = T[(n - 4k) mod TILE], which is 8 x 32 as built.
+Each row of M is the tap table rotated four places further than the row above. The row pass applies M to each 32-point
+tile row and the column pass applies M to each 32-value tile column of row-pass results. Sums are exact integers, each
+pass rounds half-even once and saturates to 16 bits. The element formulas and the rounding rule are given in the
+interface specification, section Pixel output. The hardware widths follow from the ranges.
 
 ====================  ========================  ====  ======================================================
 Quantity              Format                    Bits  Range
@@ -336,25 +338,26 @@ Count x               unsigned integer          4     0 to 15
 Tap T                 signed, 13 fraction bits  14    -8,192 to 8,191 (-1.0 to just under 1.0)
 Row product x T       signed, 13 fraction bits  18    magnitude at most 15 x 8,192 = 122,880
 Row sum of four       signed, 13 fraction bits  20    magnitude at most 491,520
-Row accumulator A     signed, 13 fraction bits  24    magnitude at most 64 x 122,880 = 7,864,320, below 2^23
+Row accumulator A     signed, 13 fraction bits  24    magnitude at most 32 x 122,880 = 3,932,160, below 2^22
 Row result R          signed, 10 fraction bits  16    A / 2^3, rounded half-even, saturated
 Column product R T    signed, 23 fraction bits  30    magnitude at most 32,768 x 8,192 = 2^28
-Column accumulator B  signed, 23 fraction bits  36    magnitude at most 64 x 2^28 = 2^34
+Column accumulator B  signed, 23 fraction bits  36    magnitude at most 32 x 2^28 = 2^33
 Pixel P               signed, 8 fraction bits   16    B / 2^15, rounded half-even, saturated
 ====================  ========================  ====  ======================================================
 
-Neither accumulator can overflow. The row result saturates when the magnitude of A / 8 exceeds 32,767, which a tile
-row of high counts reaches, and the pixel saturates in the same way.
+Neither accumulator can overflow. The widths are those that TILE = 64 needs, so they hold at either size. The row
+result saturates when the magnitude of A / 8 exceeds 32,767, which a tile row of high counts reaches, and the pixel
+saturates in the same way.
 
 
 Register path
 =============
 
 The AHB-Lite slave runs on clk_fabric and serves ID, GEOMETRY and STATUS itself. The core registers (APPLY,
-COUNT_CLEAR, the three counters and the 64 taps) are reached through sra_reg_cdc. The fabric side holds the address,
+COUNT_CLEAR, the three counters and the 32 taps) are reached through sra_reg_cdc. The fabric side holds the address,
 write data and direction and raises a request. The core side synchronizes the request, performs the access, holds the
 read data and raises an acknowledge. Each flag returns to zero before the next access starts. The master tap table
-(64 x 14 bits) has no reset. The reload arm, ``taps_valid`` and the counters reset with the core.
+(32 x 14 bits) has no reset. The reload arm, ``taps_valid`` and the counters reset with the core.
 
 
 Memories
@@ -443,7 +446,8 @@ still sampling. After its reset, neither side starts a handshake until it sees t
 Floorplan
 =========
 
-The outline is planned, not yet measured. It is fixed from the measured area at RTL freeze.
+The outline below is the plan for 50,000 cells and is not yet measured. The measured area replaces these figures at
+RTL freeze.
 
 ==============  ============  ==============================
 Item            Value         Derivation
@@ -467,15 +471,15 @@ Region  Contents
 ======  ==============================================================================================================
 West    ingress and the lane routing beside the ``evt_*`` pins, the AHB slave, the crossing and the core registers
         beside the ``ahb_*`` pins
-Centre  the row pass as 16 slice columns, then the column pass as 16 slice columns, about 120 um in all (about 3.7 um
-        a column). The master tap table sits beside the row-pass columns.
-East    the two transpose macros as a facing pair with a channel of about 10 um for the write word and the read
+Centre  the row pass as 8 slice columns, then the column pass as 8 slice columns, about 110 um in all (about 7 um a
+        column). The master tap table sits beside the row-pass columns.
+East    the two transpose macros as a facing pair with a channel of about 20 um for the write word and the read
         register and mux, and the output stage beside the ``pix_*`` pins
 ======  ==============================================================================================================
 
 The accumulator, product pipeline and tap ring registers of output k of each pass are placed by script in column k
-before global placement, and the rest of the logic is placed around them. The ring wrap (slot 0 takes slot 60 in the
-row pass, slot 0 takes slot 63 in the column pass) crosses the width of its pass, about 60 um, between two registers.
+before global placement, and the rest of the logic is placed around them. The ring wrap (slot 0 takes slot 28 in the
+row pass, slot 0 takes slot 31 in the column pass) crosses the width of its pass, about 55 um, between two registers.
 
 Pins are placed by script.
 
@@ -553,18 +557,18 @@ DFT
 
 The design is full scan with 16 chains.
 
-=======  ==========  ======================================================
+=======  ==========  =======================================================================
 Chain    Clock       Contents
-=======  ==========  ======================================================
-0        clk_fabric  the AHB slave and the fabric side of the crossing
-1 to 15  clk_core    the rest of the core, balanced by the stitching script
-=======  ==========  ======================================================
+=======  ==========  =======================================================================
+0        clk_fabric  the AHB slave and the fabric side of the crossing, 77 flops
+1 to 15  clk_core    the rest of the core, balanced by the stitching script, about 445 flops each
+=======  ==========  =======================================================================
 
-No chain is longer than about 600 flops, and none ends on the first stage of a synchronizer. Flops are swapped to
-SDFH cells and stitched in placement order by odb scripts, because ``scan_replace`` fails on ASAP7. The reset
-synchronizer flops are not scanned. Clock gates take ``scan_en`` on their test enable. ``scan_out`` is tied to zero
-in the RTL, and the flow connects it when it stitches the chains. A shift simulation flushes a pattern through every
-chain.
+The design has about 6,740 flops at TILE = 32. No chain is longer than about 600 flops, and none ends on the first
+stage of a synchronizer. Flops are swapped to SDFH cells and stitched in placement order by odb scripts, because
+``scan_replace`` fails on ASAP7. The reset synchronizer flops are not scanned. Clock gates take ``scan_en`` on their
+test enable. ``scan_out`` is tied to zero in the RTL, and the flow connects it when it stitches the chains. A shift
+simulation flushes a pattern through every chain.
 
 
 Verification
@@ -582,15 +586,20 @@ workload             sustained strips with each marker offered before the previo
                      count of cycles from the start of one strip's row pass to the next, which must not exceed 8,590,
                      and gives the activity for power.
 scatter              one word at spacings of one to four cycles with and without waits, same-bank bursts of different
-                     words, all banks and both buffers. Exact counts, and the 7-cycle assertion.
+                     words, all banks and both buffers. One word of every bank in both buffers is filled, each nibble
+                     9 to 20 times at spacings of one to four cycles. Exact counts, and the 7-cycle assertion.
 markers              markers at peak rate with events behind them on the words the reader takes first, with the other
                      buffer free and busy, a bank conflict just before a marker, empty strips and frame-end markers
-counters             counts past 15 and ``SAT_COUNT``, row results and pixels at both 16-bit limits
-backpressure         ``pix_ready`` held low and toggled, output stability, ``evt_ready`` falling, nothing dropped
+counters             counts past 15 and ``SAT_COUNT``. Strip 0 must reach both 16-bit limits for row results and for
+                     pixels.
+backpressure         ``pix_ready`` held low and toggled, output stability, ``evt_ready`` falling, nothing dropped.
+                     ``pix_ready`` is also stopped near the end of each tile, long enough for both transpose tiles to
+                     fill.
 taps                 tap writes and APPLY in mid-frame, a tap write after APPLY, an asymmetric table with a single
                      count
 core_reset           core reset in mid-traffic, with ``evt_valid`` high, at each phase of a register write and read,
-                     APPLY after reset, and accesses in the first cycle after the reset ends
+                     APPLY after reset, and accesses in the first cycle after the reset ends. The earliest and latest
+                     edges at which ``evt_ready`` falls and rises are checked.
 fabric_reset         fabric reset at each phase of a core register write and read, and a write and a read in the first
                      cycle after HRESETn rises
 ahb                  all registers, reset values, access rules and ERROR responses
@@ -615,3 +624,17 @@ Sign-off runs the installed ``signoff`` command on the level ``verden_sra``, con
 ``shift``. The goal ``bench_strip_cycles`` takes the figure of the workload run. The SLVT share (at most 28% of
 cells), insertion delay, skew, utilization and slice placement are measured by the project's own scripts.
 
+Known weaknesses
+----------------
+
+The bench leaves these gaps.
+
+* The buffer-bit compare of the scatter forward path is exercised in one random lane per run, and only the boundary
+  between strips 0 and 1 has the other buffer free at the marker.
+* A sampled stuck-at-1 fault on bit 48 of the buffer B read data of lane 0 was not detected by the bench.
+* The check on the release window of ``evt_ready`` runs only when APPLY completes before the 256th edge after the
+  release.
+* The check on the earliest fall of ``evt_ready`` needs ``evt_ready`` high with no event offered for 8 cycles before
+  the reset edge.
+* The strip-buffer assertion ``a_close_owned`` fires before reset from a random initial state in the project's
+  random-start simulations.

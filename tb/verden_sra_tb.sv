@@ -249,6 +249,16 @@ module verden_sra_tb;
       offer_event(dense_rows[bank], column);
     endfunction
 
+    // four events on different words of one bank at consecutive edges after an idle gap, and the marker right
+    // behind them, so that the lane still holds two of them when the marker closes the buffer
+    function void offer_burst_before_marker(int bank, int kind, int idle);
+      int start;
+      start = $urandom_range(0, 15);
+      for (int i = 0; i < 4; i++)
+        offer_event(bank + 4 * ((start + i) % 16), $urandom_range(0, 511), i == 0 ? idle : 0);
+      offer_marker(kind);
+    endfunction
+
     function void repeat_last_burst();
       foreach (burst_rows[i])
         offer_event(burst_rows[i], burst_columns[i]);
@@ -1166,13 +1176,14 @@ module verden_sra_tb;
     traffic.offer_random_events(300, 30);
     traffic.offer_first_words(64);
     traffic.offer_marker(STRIP_END);
+    // the idle gap outlasts the row pass of the strip before, so the other buffer is free at the marker
     traffic.offer_first_words(200);
-    traffic.offer_marker(STRIP_END);
+    traffic.offer_burst_before_marker(3, STRIP_END, 9000);
 
     // other buffer busy
     traffic.offer_first_words(200);
     traffic.offer_random_events(100, 0);
-    traffic.offer_marker(BOTH_ENDS);
+    traffic.offer_burst_before_marker(3, BOTH_ENDS, 40);
 
     // empty frame start
     traffic.offer_marker(STRIP_END);
