@@ -11,13 +11,18 @@ OPENROAD := openroad -no_init -no_splash -exit
 export FLOW_DIR SYNTH_DIR RTL_FILES
 export TMPDIR := /tmp
 
-.PHONY: all synth floorplan place clean FORCE ci test function rules early model
+.PHONY: all synth floorplan place cts grt route final gds clean FORCE ci test function rules early model
 
 all: place
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 place: $(FLOW_DIR)/3_place.odb
+cts: $(FLOW_DIR)/4_cts.odb
+grt: $(FLOW_DIR)/5_1_grt.odb
+route: $(FLOW_DIR)/5_route.odb
+final: $(FLOW_DIR)/6_final.odb
+gds: $(FLOW_DIR)/6_final.gds
 
 # slow corner, LVT
 SLOW_LIBS := \
@@ -26,6 +31,22 @@ SLOW_LIBS := \
 	$(SYNTH_DIR)/lib/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib \
 	$(SYNTH_DIR)/lib/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib \
 	$(SYNTH_DIR)/lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+
+# fast corner, LVT, for hold from the clock tree on
+FAST_LIBS := \
+	$(SYNTH_DIR)/lib_fast/asap7sc7p5t_AO_LVT_FF_nldm_211120.lib \
+	$(SYNTH_DIR)/lib_fast/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib \
+	$(SYNTH_DIR)/lib_fast/asap7sc7p5t_OA_LVT_FF_nldm_211120.lib \
+	$(SYNTH_DIR)/lib_fast/asap7sc7p5t_SIMPLE_LVT_FF_nldm_211120.lib \
+	$(SYNTH_DIR)/lib_fast/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib
+
+$(SYNTH_DIR)/lib_fast/%.lib: $(NLDM)/%.lib.gz
+	mkdir -p $(@D)
+	gunzip -c $< >$@
+
+$(SYNTH_DIR)/lib_fast/%.lib: $(NLDM)/%.lib
+	mkdir -p $(@D)
+	cp $< $@
 
 $(SYNTH_DIR)/lib/%.lib: $(NLDM)/%.lib.gz
 	mkdir -p $(@D)
@@ -48,6 +69,10 @@ $(FLOW_DIR)/place.stamp: $(FLOW_DIR)/2_floorplan.odb FORCE
 	scripts/stamp.sh $@ $< flow/setup.tcl flow/place.tcl flow/slices.tcl flow/chains.tcl flow/pins.tcl \
 	  flow/report.tcl constraints/verden_sra.func.sdc constraints/verden_sra.common.sdc
 
+$(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/3_place.odb FORCE
+	scripts/stamp.sh $@ $< flow/setup.tcl flow/cts.tcl flow/report.tcl constraints/verden_sra.func.sdc \
+	  constraints/verden_sra.common.sdc
+
 # synthesis
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/synth.stamp $(SLOW_LIBS)
 	mkdir -p $(FLOW_DIR)/logs
@@ -61,6 +86,49 @@ $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/floorplan.stamp
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/place.stamp
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(FLOW_DIR)/logs/3_place.log
 
+# clock tree, setup and hold repair
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.stamp $(FAST_LIBS)
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_DIR)/logs/4_cts.log
+
+# global route and repair
+$(FLOW_DIR)/grt.stamp: $(FLOW_DIR)/4_cts.odb FORCE
+	scripts/stamp.sh $@ $< flow/setup.tcl flow/grt.tcl flow/report.tcl constraints/verden_sra.func.sdc \
+	  constraints/verden_sra.common.sdc
+
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/grt.stamp
+	$(OPENROAD) flow/grt.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_1_grt.log
+
+# antennas, detailed route and fill
+$(FLOW_DIR)/route.stamp: $(FLOW_DIR)/5_1_grt.odb FORCE
+	scripts/stamp.sh $@ $< flow/setup.tcl flow/route.tcl constraints/verden_sra.func.sdc \
+	  constraints/verden_sra.common.sdc
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.stamp
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_route.log
+
+# extraction and views
+$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/5_route.odb FORCE
+	scripts/stamp.sh $@ $< flow/setup.tcl flow/final.tcl flow/report.tcl constraints/verden_sra.func.sdc \
+	  constraints/verden_sra.common.sdc
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/final.stamp
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_DIR)/logs/6_final.log
+
+# GDS, merged with the cell layouts by the platform's stream script
+# The fakeram macros have no layout, so their cells stay empty.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+$(FLOW_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $< --output $@ --reference-dir $(FLOW_DIR) \
+	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=verden_sra -rd in_def=$(FLOW_DIR)/6_final.def \
+	  -rd in_files=$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds -rd seal_file= -rd out_file=$@ \
+	  -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+	  2>&1 | tee $(FLOW_DIR)/logs/6_gds.log
+
 # checks that CI runs
 # The function checks and the flow are independent, so 'make -j2 ci' runs them side by side.
 SIGNOFF_OUT ?= build/signoff
@@ -70,10 +138,12 @@ ci test: function rules early
 function:
 	signoff run signoff/verden_sra.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
 
+RULE_INPUTS = ODB=$(FLOW_DIR)/3_place.odb NETLIST=$(FLOW_DIR)/1_synth.v CHAINS=$(FLOW_DIR)/scan_chains.txt \
+  SLICES=$(FLOW_DIR)/slice_columns.txt
+
 rules: $(FLOW_DIR)/3_place.odb
-	ODB=$< CHAINS=$(FLOW_DIR)/scan_chains.txt SLICES=$(FLOW_DIR)/slice_columns.txt \
-	  $(OPENROAD) scripts/check_rules.tcl 2>&1 | tee $(FLOW_DIR)/logs/check_rules.log
-	scripts/check_rules_bad.sh $< 2>&1 | tee $(FLOW_DIR)/logs/check_rules_bad.log
+	$(RULE_INPUTS) $(OPENROAD) scripts/check_rules.tcl 2>&1 | tee $(FLOW_DIR)/logs/check_rules.log
+	$(RULE_INPUTS) scripts/check_rules_bad.sh 2>&1 | tee $(FLOW_DIR)/logs/check_rules_bad.log
 
 early: $(FLOW_DIR)/3_place.odb
 	signoff run signoff/verden_sra.toml --early $<

@@ -36,4 +36,5 @@ set_io_pin_constraint -region [format "bottom:0-%.3f" [expr {$die_width / 3}]] \
 set_io_pin_constraint -region [format "bottom:0-%.3f" $transpose_west] \
   -pin_names {rst_core_n scan_en scan_mode scan_in* scan_out*}
 
-place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} -corner_avoidance 2 -min_distance 0.5 -exclude top:*
+# west and east pins on M4, south pins on M5, none on the north edge
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 0.3 -exclude top:*

@@ -3,16 +3,8 @@ read_db $flow_dir/2_floorplan.odb
 read_constraints constraints/verden_sra.func.sdc
 set block [ord::get_db_block]
 
-# cells the flow may not add
-set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */SDF* */ICG* */DFFHQx4*}]
-
-# routing and wire models
-# Clock wires are estimated on M5, where the tree will run, because the platform's average resistance is close to
-# that of M2 and overstates the insertion delay by half.
-set_routing_layers -signal M2-M7 -clock M4-M7
-source $platform/setRC.tcl
-set_wire_rc -signal -layers {M2 M3 M4 M5}
-set_wire_rc -clock -layer M5
+set_dont_use $dont_use_cells
+set_wire_models
 
 source flow/slices.tcl
 

@@ -1,10 +1,19 @@
 file mkdir $flow_dir/reports
 utl::teeFileBegin $flow_dir/reports/$stage.rpt
 
-# setup at the slow corner
+# setup at the slow corner, hold at every loaded corner
 report_wns -digits 1
 report_tns -digits 1
+foreach corner $corners {
+  puts "worst slack by group at the $corner corner"
+  report_checks -path_delay min_max -scenes $corner -format slack_only -digits 1
+}
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  report_checks -path_delay min -scenes [lindex $corners end] -group_path_count 3 -digits 1
+  report_clock_skew -digits 1
+  report_clock_min_period
+}
 
 # area and utilization
 # The second figure counts standard cells against the core area that the macros and their halos leave free.

@@ -2,13 +2,36 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set flow_dir $::env(FLOW_DIR)
 set_thread_count 8
 
-# slow corner
-source $platform/liberty_suppressions.tcl
-foreach lib [lsort [glob $::env(SYNTH_DIR)/lib/*.lib]] {
-  read_liberty $lib
+# corners
+# Placement is timed at the slow corner alone. From the clock tree on, the fast corner is loaded too, for hold. The
+# macros have a typical view only, which serves both corners under the derate of the constraints.
+if {![info exists corners]} {
+  set corners slow
 }
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
-read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
+source $platform/liberty_suppressions.tcl
+define_corners {*}$corners
+set corner_libs(slow) [lsort [glob $::env(SYNTH_DIR)/lib/*.lib]]
+set corner_libs(fast) [lsort [glob $::env(SYNTH_DIR)/lib_fast/*.lib]]
+foreach corner $corners {
+  foreach lib $corner_libs($corner) {
+    read_liberty -corner $corner $lib
+  }
+  read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x128.lib
+  read_liberty -corner $corner $platform/lib/NLDM/fakeram7_64x256.lib
+}
+
+# wire models
+# Clock wires are estimated on M5, where the tree runs, because the platform's average resistance is close to that
+# of M2 and overstates the insertion delay by half.
+proc set_wire_models {} {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  source $::platform/setRC.tcl
+  set_wire_rc -signal -layers {M2 M3 M4 M5}
+  set_wire_rc -clock -layer M5
+}
+
+# cells the flow may not add
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # constraints
 # Every STA warning while the constraints are read is an error, so a name that matches nothing stops the stage.
