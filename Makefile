@@ -11,7 +11,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 export FLOW_DIR SYNTH_DIR RTL_FILES
 export TMPDIR := /tmp
 
-.PHONY: all synth floorplan place cts grt route final gds clean FORCE ci test function rules early model
+.PHONY: all synth floorplan place cts grt route final gds clean FORCE ci test function rules early model picture
 
 all: place
 
@@ -147,6 +147,13 @@ rules: $(FLOW_DIR)/3_place.odb
 
 early: $(FLOW_DIR)/3_place.odb
 	signoff run signoff/verden_sra.toml --early $<
+
+# layout picture for the README, from the latest placed or routed database
+PICTURE_ODB ?= $(FLOW_DIR)/3_place.odb
+picture:
+	ODB=$(PICTURE_ODB) BOXES=$(FLOW_DIR)/picture.txt $(OPENROAD) scripts/picture.tcl
+	$(PYTHON_EXE) scripts/picture.py $(FLOW_DIR)/picture.txt doc/layout.png
+	rm -f doc/layout.png.oas
 
 # protocol models, outside CI
 model:
