@@ -11,7 +11,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 export FLOW_DIR SYNTH_DIR RTL_FILES
 export TMPDIR := /tmp
 
-.PHONY: all synth floorplan place cts grt route final gds clean FORCE ci test function rules early model picture
+.PHONY: all synth floorplan place cts grt route final gds clean FORCE ci test function rules early model picture scan-shift reset-sim clock-report cell-share
 
 all: place
 
@@ -147,6 +147,24 @@ rules: $(FLOW_DIR)/3_place.odb
 
 early: $(FLOW_DIR)/3_place.odb
 	signoff run signoff/verden_sra.toml --early $<
+
+# own checks beside sign-off
+# Each is run once on a broken copy as well, which must fail.
+scan-shift: $(FLOW_DIR)/6_final.odb
+	scripts/scan_shift.sh $(FLOW_DIR)/6_final.v $(FLOW_DIR)/scan_chains.txt
+	! scripts/scan_shift.sh --break 7 $(FLOW_DIR)/6_final.v $(FLOW_DIR)/scan_chains.txt
+
+reset-sim: $(FLOW_DIR)/1_synth.v
+	scripts/reset_sim.sh $<
+	! scripts/reset_sim.sh --bad $<
+
+clock-report: $(FLOW_DIR)/6_final.odb
+	ODB=$< SPEF=$(FLOW_DIR)/6_final.spef $(OPENROAD) scripts/clock_report.tcl
+	ODB=$< scripts/clock_report_bad.sh
+
+cell-share: $(FLOW_DIR)/6_final.odb
+	ODB=$< $(OPENROAD) scripts/cell_share.tcl
+	ODB=$< scripts/cell_share_bad.sh
 
 # layout picture for the README, from the latest placed or routed database
 PICTURE_ODB ?= $(FLOW_DIR)/3_place.odb
