@@ -25,8 +25,9 @@ clock_tree_synthesis \
   -repair_clock_nets
 
 # macros onto the register tree
-# Each macro clock pin joins the leaf net whose driver is nearest to the pin, so that the macro is clocked with the
-# registers around it.
+# Each macro clock pin gets a BUFx8 of its own beside the pin, fed from the net one level above the leaf nearest to
+# the pin. A leaf net would reach a macro pin over up to 60 um of channel and make the macros the latest sinks, so
+# the extra wire and buffer are paid for by starting a level earlier.
 proc leaf_nets {root} {
   set leaves {}
   foreach load [$root getITerms] {
@@ -49,6 +50,9 @@ proc leaf_nets {root} {
   return $leaves
 }
 
+set macro_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set buffer_width [$macro_buffer getWidth]
+set halo [ord::microns_to_dbu 2.2]
 foreach entry $macro_clocks {
   lassign $entry inst root
   set pin [$inst findITerm clk]
@@ -60,16 +64,35 @@ foreach entry $macro_clocks {
     set box [$driver getBBox]
     set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
     if {$distance < $best_distance} {
-      set best $net
+      set best $driver
       set best_distance $distance
     }
   }
   if {$best eq ""} {
     error "cts: no leaf of [$root getName] for [plain_name $inst]"
   }
-  $pin connect $best
-  puts [format "cts: %s on %s, %.1f um from its driver" [plain_name $inst] [$best getName] [ord::dbu_to_microns $best_distance]]
+  set source [[$best findITerm A] getNet]
+
+  # the buffer stands in the channel that the pins face
+  regsub -all {[^A-Za-z0-9]+} [plain_name $inst] _ name
+  set buffer [odb::dbInst_create $block $macro_buffer ${name}_clkbuf]
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  set macro_box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    set x [expr {[$macro_box xMax] + $halo}]
+  } else {
+    set x [expr {[$macro_box xMin] - $halo - $buffer_width}]
+  }
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  puts [format "cts: %s from %s through %s, leaf driver %.1f um from the pin" [plain_name $inst] [$source getName] \
+    [$buffer getName] [ord::dbu_to_microns $best_distance]]
 }
+global_connect
 
 # timing with the built tree
 # The constraints are read again so that the port budgets take their reference pins.

@@ -10,10 +10,9 @@ if {![info exists corners]} {
 }
 source $platform/liberty_suppressions.tcl
 define_corners {*}$corners
-set corner_libs(slow) [lsort [glob $::env(SYNTH_DIR)/lib/*.lib]]
-set corner_libs(fast) [lsort [glob $::env(SYNTH_DIR)/lib_fast/*.lib]]
+set corner_folders {slow lib fast lib_fast}
 foreach corner $corners {
-  foreach lib $corner_libs($corner) {
+  foreach lib [lsort [glob $::env(SYNTH_DIR)/[dict get $corner_folders $corner]/*.lib]] {
     read_liberty -corner $corner $lib
   }
   read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x128.lib

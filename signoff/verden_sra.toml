@@ -21,3 +21,17 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
+
+# scan chains are stitched after placement; in functional mode the scan controls are held low
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps registers to scan flops and stitches the 16 chains after placement"
+
+# power from the sustained workload; IR sources at bump sites about 50 um apart on each rail's M9 straps,
+# written by scripts/bump_sites.tcl from the placed database
+[power]
+mode = "func"
+sources.VDD = [["M9", 15.88, 33.00], ["M9", 15.88, 83.00], ["M9", 15.88, 133.00], ["M9", 59.08, 33.00], ["M9", 59.08, 83.00], ["M9", 59.08, 133.00], ["M9", 102.28, 33.00], ["M9", 102.28, 83.00], ["M9", 102.28, 133.00], ["M9", 145.48, 33.00], ["M9", 145.48, 83.00], ["M9", 145.48, 133.00], ["M9", 188.68, 33.00], ["M9", 188.68, 83.00], ["M9", 188.68, 133.00], ["M9", 231.88, 33.00], ["M9", 231.88, 83.00], ["M9", 231.88, 133.00]]
+sources.VSS = [["M9", 5.08, 33.00], ["M9", 5.08, 83.00], ["M9", 5.08, 133.00], ["M9", 48.28, 33.00], ["M9", 48.28, 83.00], ["M9", 48.28, 133.00], ["M9", 91.48, 33.00], ["M9", 91.48, 83.00], ["M9", 91.48, 133.00], ["M9", 134.68, 33.00], ["M9", 134.68, 83.00], ["M9", 134.68, 133.00], ["M9", 177.88, 33.00], ["M9", 177.88, 83.00], ["M9", 177.88, 133.00], ["M9", 221.08, 33.00], ["M9", 221.08, 83.00], ["M9", 221.08, 133.00]]
