@@ -1,6 +1,6 @@
-=========================================
+==========================================
 Run 3 and 4: first placements at TILE = 32
-=========================================
+==========================================
 
 Both runs took the TILE = 32 netlist of run 2 through the floorplan and placement stages (``make place``, 8 threads,
 slow corner, ideal clocks) on the flow of commit 323f534.

@@ -24,8 +24,23 @@ Placement time                       13.7 min
 The tap table at 32 entries takes 675 cells fewer than the trial netlist of run 2. The worst paths are the
 column-pass carry-save trees, as in run 4, ending at slice registers fixed in their columns::
 
-   Path Group: clk_core
+   Startpoint: u_transform.u_col_pass.value_q[12]_reg
+   Endpoint: u_transform.u_col_pass.g_slice[6].u_slice.partial_sum_q[13]_reg
+   Fanout    Cap   Slew  Delay   Time   Description
+        1    1.4   30.7   59.7   59.7 ^ u_transform.u_col_pass.value_q[12]_reg/QN (SDFHx1_ASAP7_75t_L)
+        4   21.9   53.1   32.0   91.8 ^ place6397/Y (BUFx6f_ASAP7_75t_L)
+       21   31.7   75.0   58.3  150.0 ^ place6391/Y (BUFx6f_ASAP7_75t_L)
+       21   40.6   97.6   62.9  213.0 ^ place6390/Y (BUFx6f_ASAP7_75t_L)
+        4    3.8   73.8   67.9  280.8 v _081990_/Y (NOR2x1_ASAP7_75t_L)
+   ...
+        1   10.3   47.9   37.4  811.6 ^ place4302/Y (BUFx3_ASAP7_75t_L)
+                   53.9    9.3  820.9 ^ u_transform.u_col_pass.g_slice[6].u_slice.partial_sum_q[13]_reg/D (SDFHx1_ASAP7_75t_L)
+                         -27.0  882.0   clock uncertainty
+                         -37.3  844.7   library setup time
                                  23.9   slack (MET)
+
+The value register feeds the partial products of all 8 column slices, and its buffer tree takes 153 ps of the
+path. A copy of the value register for each slice would recover most of it, if a later stage needs the margin.
 
 ``make rules`` passes all 19 rules on this database, and its bad copies fail as intended::
 

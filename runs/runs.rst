@@ -18,8 +18,12 @@ Run  Date   Commit   Stage reached              Cells       Setup WNS    TNS    
 6    12-20  0c10f7c  global route (trial)       74,849      -11.5 ps     -27.5 ps   +9.8 ps     0         -    8,735      r005_first_clock_tree
 7    12-20  5e5faaa  synthesis, TILE = 32       60,808      -            -          -           -         -    7,174      r008_built_netlist
 8    12-20  5e5faaa  placement                  66,885      +23.9 ps     0          -           -         -    7,861      r008_built_netlist
+9    12-20  0c10f7c  clock tree                 74,085      +14.4 ps     0          +10.2 ps    -         -    8,524      r009_macro_clock_taps
+10   12-20  ff87eaa  clock tree                 74,123      +13.6 ps     0          +14.5 ps    -         -    8,528      r009_macro_clock_taps
+11   12-20  ff87eaa  clock tree, dropped       75,304      +13.6 ps     0          +14.5 ps    -         -    8,614      r009_macro_clock_taps
 ===  =====  =======  =========================  ==========  ===========  =========  ==========  ========  ===  =========  ==========================
 
 Runs 3 to 6 used the TILE = 32 netlist of run 2, elaborated from RTL that still sized the tap table for 64 taps.
-Runs 7 onwards use the RTL as built, with the tap table sized by TILE. Cell counts include the 10 macros at synthesis
+Runs 7 onwards use the RTL as built, with the tap table sized by TILE. Run 11 used a change to flow/cts.tcl that was
+dropped after the run (its record gives it). Cell counts include the 10 macros at synthesis
 and count placed instances (taps, endcaps and port buffers included) from placement on.
