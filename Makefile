@@ -11,7 +11,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 export FLOW_DIR SYNTH_DIR RTL_FILES
 export TMPDIR := /tmp
 
-.PHONY: all synth floorplan place cts grt route final gds clean FORCE ci test function rules early model picture scan-shift reset-sim clock-report cell-share
+.PHONY: all synth floorplan place cts grt route final gds clean FORCE ci test function rules early model picture scan-shift reset-sim clock-report cell-share final-rules signoff
 
 all: place
 
@@ -165,6 +165,21 @@ clock-report: $(FLOW_DIR)/6_final.odb
 cell-share: $(FLOW_DIR)/6_final.odb
 	ODB=$< $(OPENROAD) scripts/cell_share.tcl
 	ODB=$< scripts/cell_share_bad.sh
+
+# the floorplan, scan and slice rules again on the routed database
+final-rules: $(FLOW_DIR)/6_final.odb
+	ODB=$< NETLIST=$(FLOW_DIR)/1_synth.v CHAINS=$(FLOW_DIR)/scan_chains.txt SLICES=$(FLOW_DIR)/slice_columns.txt \
+	  $(OPENROAD) scripts/check_rules.tcl 2>&1 | tee $(FLOW_DIR)/logs/check_rules_final.log
+
+# the whole sign-off, from a clean checkout to GDS, with the project's own checks beside it; outside CI
+# Every step runs even when an earlier one fails, and the target fails if any did.
+signoff: $(FLOW_DIR)/6_final.gds
+	status=0; \
+	signoff run signoff/verden_sra.toml || status=1; \
+	for check in final-rules scan-shift reset-sim clock-report cell-share; do \
+	  $(MAKE) $$check || status=1; \
+	done; \
+	exit $$status
 
 # layout picture for the README, from the latest placed or routed database
 PICTURE_ODB ?= $(FLOW_DIR)/3_place.odb

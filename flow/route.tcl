@@ -12,7 +12,9 @@ repair_antennas -iterations 5
 check_antennas
 
 # detailed route
-# The layers come from set_routing_layers, M2 to M7.
+# The layers come from set_routing_layers, M2 to M7. The router alone takes 12 threads, a fixed count so that the run
+# repeats.
+set_thread_count 12
 detailed_route \
   -droute_end_iter 64 \
   -output_drc $flow_dir/reports/5_2_route_drc.rpt \

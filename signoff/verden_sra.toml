@@ -22,6 +22,29 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
 
+# clock-domain crossings of the register path
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.request", "u_cdc.acknowledge", "u_cdc.link_up"]
+reason = "request and acknowledge of the four-phase handshake and the core-up flag, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.held_write", "u_cdc.held_address", "u_cdc.held_wdata", "u_cdc.read_data"]
+reason = "held data of the handshake, loaded only when a handshake starts and taken after the synchronized request or acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "asynchronous core reset, asserted and released through the reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+modes = ["shift"]
+reason = "in shift mode scan_mode takes rst_core_n past the reset synchronizer, as the DFT plan states"
+
 # scan chains are stitched after placement; in functional mode the scan controls are held low
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
