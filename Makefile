@@ -136,7 +136,7 @@ SIGNOFF_OUT ?= build/signoff
 ci test: function rules early
 
 function:
-	signoff run signoff/verden_sra.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run signoff/verden_sra.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
 
 RULE_INPUTS = ODB=$(FLOW_DIR)/3_place.odb NETLIST=$(FLOW_DIR)/1_synth.v CHAINS=$(FLOW_DIR)/scan_chains.txt \
   SLICES=$(FLOW_DIR)/slice_columns.txt
