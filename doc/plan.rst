@@ -446,17 +446,19 @@ still sampling. After its reset, neither side starts a handshake until it sees t
 Floorplan
 =========
 
-The outline below is the plan for 50,000 cells and is not yet measured. The measured area replaces these figures at
-RTL freeze.
+The floorplan script sizes the core from the synthesized area at 53% utilization, 1.5 times as wide as high. The plan
+for 50,000 cells and the figures of the built netlist (run 8 in the runs table) are below. The outline is fixed at RTL
+freeze from the area measured then.
 
-==============  ============  ==============================
-Item            Value         Derivation
-==============  ============  ==============================
-Standard cells  7,500 um2     about 50,000 cells of 0.15 um2
-Macros          14,350 um2    see Memories
-Core area       41,200 um2    21,850 um2 at 53% utilization
-Core outline    250 x 167 um  1.5:1, 41,750 um2 (0.042 mm2)
-==============  ============  ==============================
+==============  =====================  ===================  ====================================
+Item            Plan                   Run 8                Derivation
+==============  =====================  ===================  ====================================
+Standard cells  7,500 um2              7,174 um2            Liberty area at synthesis
+Macros          14,350 um2             14,042 um2           Liberty area (14,348 um2 of outline)
+Core area       41,200 um2             40,689 um2           21,522 um2 of cell and macro outlines
+Core outline    250 x 167 um           247.05 x 164.70 um   at 53%, 1.5:1, on the site and row grid
+Die             -                      249.21 x 166.86 um   core and a 1.08 um margin
+==============  =====================  ===================  ====================================
 
 The north band is the full height of the strip macros (84.0 um). It holds the eight strip macros as four facing
 pairs, banks 0 to 3 from west to east. In each pair bank b of buffer A is mirrored (pins east) and bank b of buffer B
