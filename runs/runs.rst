@@ -21,9 +21,14 @@ Run  Date   Commit   Stage reached              Cells       Setup WNS    TNS    
 9    12-20  0c10f7c  clock tree                 74,085      +14.4 ps     0          +10.2 ps    -         -    8,524      r009_macro_clock_taps
 10   12-20  ff87eaa  clock tree                 74,123      +13.6 ps     0          +14.5 ps    -         -    8,528      r009_macro_clock_taps
 11   12-20  ff87eaa  clock tree, dropped       75,304      +13.6 ps     0          +14.5 ps    -         -    8,614      r009_macro_clock_taps
+12   12-20  6f5cc88  clock tree                 71,503      +10.9 ps     0          +14.9 ps    -         -    8,337      r012_strip_macro_trunk
+13   12-20  6f5cc88  clock tree, stopped        -           -            -          -           -         -    -          r012_strip_macro_trunk
+14   12-20  6f5cc88  clock tree, dropped        71,947      +13.2 ps     0          +15.1 ps    -         -    8,369      r012_strip_macro_trunk
+15   12-20  ff87eaa  global route               74,232      +1.0 ps      0          +10.0 ps    0         -    8,537      r015_routed
 ===  =====  =======  =========================  ==========  ===========  =========  ==========  ========  ===  =========  ==========================
 
 Runs 3 to 6 used the TILE = 32 netlist of run 2, elaborated from RTL that still sized the tap table for 64 taps.
-Runs 7 onwards use the RTL as built, with the tap table sized by TILE. Run 11 used a change to flow/cts.tcl that was
-dropped after the run (its record gives it). Cell counts include the 10 macros at synthesis
+Runs 7 onwards use the RTL as built, with the tap table sized by TILE. Runs 11, 13 and 14 used changes to flow/cts.tcl that
+were dropped or stopped (their records give them), and runs 12 to 14 ran the clock-tree stage described in their
+record on top of commit 6f5cc88. Cell counts include the 10 macros at synthesis
 and count placed instances (taps, endcaps and port buffers included) from placement on.
