@@ -7,25 +7,25 @@ constraints' 5% derates unless the column says otherwise; hold is at the fast co
 clocks are ideal. Area is standard-cell area, from the Liberty total less the macros' 14,042 um2 at synthesis and from
 the flow's report after it. A dash means the stage did not produce the figure. The records hold the tool lines behind each row.
 
-===  =====  =======  =========================  ==========  ===========  =========  ==========  ========  ===  =========  ==========================
-Run  Date   Commit   Stage reached              Cells       Setup WNS    TNS        Hold WNS    Overflow  DRC  Area um2   Record
-===  =====  =======  =========================  ==========  ===========  =========  ==========  ========  ===  =========  ==========================
-1    12-20  0f1639c  synthesis, TILE = 64       105,801     -            -          -           -         -    12,438     r001_trial_synthesis
-2    12-20  0f1639c  synthesis, TILE = 32       61,483      -            -          -           -         -    7,325      r001_trial_synthesis
-3    12-20  323f534  placement (trial netlist)  -           -197.8 ps    -608 ns    -           -         -    -          r003_first_placement
-4    12-20  323f534  placement (trial netlist)  67,302      +43.5 ps     0          -           -         -    8,019      r003_first_placement
-5    12-20  0c10f7c  clock tree (trial)         74,775      +15.2 ps     0          +14.7 ps    -         -    8,728      r005_first_clock_tree
-6    12-20  0c10f7c  global route (trial)       74,849      -11.5 ps     -27.5 ps   +9.8 ps     0         -    8,735      r005_first_clock_tree
-7    12-20  5e5faaa  synthesis, TILE = 32       60,808      -            -          -           -         -    7,174      r008_built_netlist
-8    12-20  5e5faaa  placement                  66,885      +23.9 ps     0          -           -         -    7,861      r008_built_netlist
-9    12-20  0c10f7c  clock tree                 74,085      +14.4 ps     0          +10.2 ps    -         -    8,524      r009_macro_clock_taps
-10   12-20  ff87eaa  clock tree                 74,123      +13.6 ps     0          +14.5 ps    -         -    8,528      r009_macro_clock_taps
-11   12-20  ff87eaa  clock tree, dropped       75,304      +13.6 ps     0          +14.5 ps    -         -    8,614      r009_macro_clock_taps
-12   12-20  6f5cc88  clock tree                 71,503      +10.9 ps     0          +14.9 ps    -         -    8,337      r012_strip_macro_trunk
-13   12-20  6f5cc88  clock tree, stopped        -           -            -          -           -         -    -          r012_strip_macro_trunk
-14   12-20  6f5cc88  clock tree, dropped        71,947      +13.2 ps     0          +15.1 ps    -         -    8,369      r012_strip_macro_trunk
-15   12-20  ff87eaa  global route               74,232      +1.0 ps      0          +10.0 ps    0         -    8,537      r015_routed
-===  =====  =======  =========================  ==========  ===========  =========  ==========  ========  ===  =========  ==========================
+===  =====  =======  =========================  =======  =========  ========  ========  ========  ===  ========  ======================
+Run  Date   Commit   Stage reached              Cells    Setup WNS  TNS       Hold WNS  Overflow  DRC  Area um2  Record
+===  =====  =======  =========================  =======  =========  ========  ========  ========  ===  ========  ======================
+1    12-20  0f1639c  synthesis, TILE = 64       105,801  -          -         -         -         -    12,438    r001_trial_synthesis
+2    12-20  0f1639c  synthesis, TILE = 32       61,483   -          -         -         -         -    7,325     r001_trial_synthesis
+3    12-20  323f534  placement (trial netlist)  -        -197.8 ps  -608 ns   -         -         -    -         r003_first_placement
+4    12-20  323f534  placement (trial netlist)  67,302   +43.5 ps   0         -         -         -    8,019     r003_first_placement
+5    12-20  0c10f7c  clock tree (trial)         74,775   +15.2 ps   0         +14.7 ps  -         -    8,728     r005_first_clock_tree
+6    12-20  0c10f7c  global route (trial)       74,849   -11.5 ps   -27.5 ps  +9.8 ps   0         -    8,735     r005_first_clock_tree
+7    12-20  5e5faaa  synthesis, TILE = 32       60,808   -          -         -         -         -    7,174     r008_built_netlist
+8    12-20  5e5faaa  placement                  66,885   +23.9 ps   0         -         -         -    7,861     r008_built_netlist
+9    12-20  0c10f7c  clock tree                 74,085   +14.4 ps   0         +10.2 ps  -         -    8,524     r009_macro_clock_taps
+10   12-20  ff87eaa  clock tree                 74,123   +13.6 ps   0         +14.5 ps  -         -    8,528     r009_macro_clock_taps
+11   12-20  ff87eaa  clock tree, dropped        75,304   +13.6 ps   0         +14.5 ps  -         -    8,614     r009_macro_clock_taps
+12   12-20  6f5cc88  clock tree                 71,503   +10.9 ps   0         +14.9 ps  -         -    8,337     r012_strip_macro_trunk
+13   12-20  6f5cc88  clock tree, stopped        -        -          -         -         -         -    -         r012_strip_macro_trunk
+14   12-20  6f5cc88  clock tree, dropped        71,947   +13.2 ps   0         +15.1 ps  -         -    8,369     r012_strip_macro_trunk
+15   12-20  ff87eaa  global route               74,232   +1.0 ps    0         +10.0 ps  0         -    8,537     r015_routed
+===  =====  =======  =========================  =======  =========  ========  ========  ========  ===  ========  ======================
 
 Runs 3 to 6 used the TILE = 32 netlist of run 2, elaborated from RTL that still sized the tap table for 64 taps.
 Runs 7 onwards use the RTL as built, with the tap table sized by TILE. Runs 11, 13 and 14 used changes to flow/cts.tcl that
