@@ -25,10 +25,14 @@ Run  Date   Commit   Stage reached              Cells    Setup WNS  TNS       Ho
 13   12-20  6f5cc88  clock tree, stopped        -        -          -         -         -         -    -         r012_strip_macro_trunk
 14   12-20  6f5cc88  clock tree, dropped        71,947   +13.2 ps   0         +15.1 ps  -         -    8,369     r012_strip_macro_trunk
 15   12-20  ff87eaa  global route               74,232   +1.0 ps    0         +10.0 ps  0         -    8,537     r015_routed
+16   12-20  ff87eaa  detailed route             68,410   -          -         -         0         0    8,367     r015_routed
+17   12-20  1e783d6  extraction                 68,410   -3.8 ps    -3.8 ps   +3.2 ps   0         0    8,367     r015_routed
+18   12-20  1e783d6  sign-off, in groups        68,410   -3.8 ps    -3.8 ps   +3.2 ps   0         0    8,367     r015_routed
 ===  =====  =======  =========================  =======  =========  ========  ========  ========  ===  ========  ======================
 
 Runs 3 to 6 used the TILE = 32 netlist of run 2, elaborated from RTL that still sized the tap table for 64 taps.
 Runs 7 onwards use the RTL as built, with the tap table sized by TILE. Runs 11, 13 and 14 used changes to flow/cts.tcl that
 were dropped or stopped (their records give them), and runs 12 to 14 ran the clock-tree stage described in their
 record on top of commit 6f5cc88. Cell counts include the 10 macros at synthesis
-and count placed instances (taps, endcaps and port buffers included) from placement on.
+and count placed instances (taps, endcaps and port buffers included) from placement to global route. From run 16 on,
+cells and area are the sign-off command's placed_cells and cell_area_um2, which leave out taps and fill.

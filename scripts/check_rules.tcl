@@ -153,9 +153,11 @@ rule "outline area" {
     set free_area [expr {$free_area - ([ord::dbu_to_microns [$box getDX]] + 2 * $halo) * \
       ([ord::dbu_to_microns [$box getDY]] + 2 * $halo)}]
   }
+  # fill and decap cells fill the rows after routing, so they do not count as used area
   set cell_area 0.0
   foreach cell $cells {
     lassign $cell inst left bottom right top
+    if {[string match {FILLER*} [[$inst getMaster] getName]] || [string match {DECAP*} [[$inst getMaster] getName]]} continue
     set cell_area [expr {$cell_area + [ord::dbu_to_microns [expr {$right - $left}]] * \
       [ord::dbu_to_microns [expr {$top - $bottom}]]}]
   }

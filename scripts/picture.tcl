@@ -21,7 +21,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     set group macro
-  } elseif {[string match TAPCELL* [$master getName]] || [$inst getPlacementStatus] in {NONE UNPLACED}} {
+  } elseif {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] || [$inst getPlacementStatus] in {NONE UNPLACED}} {
     continue
   } else {
     set group logic
