@@ -88,5 +88,17 @@ slice registers still in its column after routing), the scan shift passes on all
 61 s and fails as intended with chain 7 opened, the SLVT share is 0%, and the clock report fails with an insertion
 delay of 361.7 ps and a skew of 126.0 ps on the extracted tree.
 
-Not run in this pass: power and ir were still running when this record was written (see the runs table), and no whole
-run of every check in one command has completed.
+Power and IR ran last, on the workload's activity::
+
+   PASS  power        4 of 4 items passed, 418 s
+   figures: power_mw=73.129
+   FAIL  ir           0 of 2 items passed, 698 s
+           fail drop/VDD: 3.8756 % (at most 3), 27.1 mV at clkbuf_5_10__f_clk_core_regs (90.45, 111.51)
+           fail drop/VSS: 4.1437 % (at most 3), 29 mV at clkbuf_5_17__f_clk_core_regs (137.97, 8.64)
+
+Of the 73.1 mW, 49.9 mW is macro power (Liberty's own and the specification's 2.0 and 1.5 mW a macro), 6.3 mW
+clock and 1.4 mW leakage. The drop is taken from the 18 bump sites a rail of ``scripts/bump_sites.tcl``. The worst
+points sit between bump columns, where the current of the M8 and M9 mesh (1.6 um straps at 21.6 um) spreads
+sideways; wider or denser top straps are the first fix to try.
+
+No whole run of every check in one command has completed.
