@@ -11,7 +11,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 export FLOW_DIR SYNTH_DIR RTL_FILES
 export TMPDIR := /tmp
 
-.PHONY: all synth floorplan place cts grt route final gds clean FORCE ci test function rules early model picture scan-shift reset-sim clock-report cell-share final-rules signoff
+.PHONY: all synth floorplan place cts grt route final gds views clean FORCE ci test function rules early model picture scan-shift reset-sim clock-report cell-share final-rules signoff
 
 all: place
 
@@ -128,6 +128,12 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/klayout.lyt
 	  -rd in_files=$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds -rd seal_file= -rd out_file=$@ \
 	  -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
 	  2>&1 | tee $(FLOW_DIR)/logs/6_gds.log
+
+# hand-off views: GDS, LEF abstract, Liberty at the slow and fast corners, netlist, SPEF and SDC
+views: $(FLOW_DIR)/views/verden_sra_slow.lib $(FLOW_DIR)/views/verden_sra_fast.lib
+
+$(FLOW_DIR)/views/verden_sra_%.lib: $(FLOW_DIR)/6_final.gds
+	CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW_DIR)/logs/views_$*.log
 
 # checks that CI runs
 # The function checks and the flow are independent, so 'make -j2 ci' runs them side by side.
