@@ -179,7 +179,7 @@ detailed_placement
 # setup and hold repair
 # The hold margin covers the difference between the placement estimate and the extracted wires.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 15
 detailed_placement

@@ -14,8 +14,10 @@ set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_iterations 100 -congestion_report_file $flow_dir/reports/5_1_congestion.rpt -verbose
 
 # repair with global-route parasitics
+# Slews that met the limit on the global-route estimate came out up to 11% over it once extracted (run 18), so the
+# repair keeps a 10% margin.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -30,7 +30,9 @@ proc set_wire_models {} {
 }
 
 # cells the flow may not add
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# Scan flops stay usable, so that the repair can size up a scan flop that drives a long net. The resizer never turns
+# a plain register into a scan flop, so nothing else changes.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
 
 # constraints
 # Every STA warning while the constraints are read is an error, so a name that matches nothing stops the stage.
