@@ -76,13 +76,14 @@ Verden-SRA interface specification. A bench run is named test=NAME.
      - medium
      - The drop is computed with sources at bump sites about 50 um apart per rail, and the integration notes state the
        pitch.
-     - sign-off ir check
+     - sign-off ir check (run 18: 3.88% and 4.14%, open)
    * - R10
      - The ``evt`` and ``pix`` registers sit about 125 um either side of the clock pin, so a tree within 80 ps can
        still put them more than 45 ps from the mean arrival.
      - medium
-     - Port registers are placed on balanced leaves of their own, and their spread is measured at each corner.
-     - clock script, sign-off timing run
+     - Port registers are to be placed on balanced leaves of their own, which the clock-tree stage does not do yet.
+       Their spread is measured at each corner.
+     - clock script, sign-off clocks check (run 18: 47.2 ps against 45.45 ps, open)
    * - S1
      - An event of the closed strip still waiting on a bank conflict in another lane missed the strip, because the
        hand-over waited only for the marker to leave the write stage.

@@ -503,9 +503,12 @@ Clock tree
 ==========
 
 The clk_core tree is built with LVT buffers on the upper signal layers. The register tree is built first, and the
-macro clock pins (which face the channels) are then hung on it at points that balance them against the registers. The
-registers on the ``evt_*``, ``pix_*`` and ``ahb_*`` paths are placed on balanced leaves of their own, because they
-sit at the die edges, about 125 um either side of the clock pin.
+macro clock pins (which face the channels) are then hung on it. Each macro pin has a BUFx8 of its own in the channel
+beside it. The eight strip macros are driven from a BUFx12 trunk below the middle of the north band, fed from the
+level of the register tree that brings them nearest the median register arrival, and the two transpose macros from
+one level above their nearest leaf. The registers on the ``evt_*``, ``pix_*`` and ``ahb_*`` paths are meant to go on
+balanced leaves of their own, because they sit at the die edges, about 125 um either side of the clock pin. The
+clock-tree stage does not build those leaves yet.
 
 ================================================================  ======  ============
 Target                                                            Limit   Corner
