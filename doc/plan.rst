@@ -566,10 +566,10 @@ The design is full scan with 16 chains.
 Chain    Clock       Contents
 =======  ==========  =======================================================================
 0        clk_fabric  the AHB slave and the fabric side of the crossing, 77 flops
-1 to 15  clk_core    the rest of the core, balanced by the stitching script, about 445 flops each
+1 to 15  clk_core    the rest of the core, balanced by the stitching script, 414 or 415 flops each
 =======  ==========  =======================================================================
 
-The design has about 6,740 flops at TILE = 32. No chain is longer than about 600 flops, and none ends on the first
+The design has 6,294 flops at TILE = 32, of which 6,291 are scanned (run 8). No chain is longer than about 600 flops, and none ends on the first
 stage of a synchronizer. Flops are swapped to SDFH cells and stitched in placement order by odb scripts, because
 ``scan_replace`` fails on ASAP7. The reset synchronizer flops are not scanned. Clock gates take ``scan_en`` on their
 test enable. ``scan_out`` is tied to zero in the RTL, and the flow connects it when it stitches the chains. A shift
