@@ -28,6 +28,9 @@ Run  Date   Commit   Stage reached              Cells    Setup WNS  TNS       Ho
 16   12-20  ff87eaa  detailed route             68,410   -          -         -         0         0    8,367     r015_routed
 17   12-20  1e783d6  extraction                 68,410   -3.8 ps    -3.8 ps   +3.2 ps   0         0    8,367     r015_routed
 18   12-20  1e783d6  sign-off, in groups        68,410   -3.8 ps    -3.8 ps   +3.2 ps   0         0    8,367     r015_routed
+19   12-20  111b077  placement (CI)             -        +21.8 ps   0         -         -         -    -         r019_next_tree
+20   12-20  111b077  clock tree                 71,369   +10.9 ps   0         +14.3 ps  -         -    -         r019_next_tree
+21   12-20  111b077  global route               71,460   +5.8 ps    0         +10.0 ps  0         -    8,334     r019_next_tree
 ===  =====  =======  =========================  =======  =========  ========  ========  ========  ===  ========  ======================
 
 Runs 3 to 6 used the TILE = 32 netlist of run 2, elaborated from RTL that still sized the tap table for 64 taps.
