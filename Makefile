@@ -174,8 +174,7 @@ cell-share: $(FLOW_DIR)/6_final.odb
 
 # the floorplan, scan and slice rules again on the routed database
 final-rules: $(FLOW_DIR)/6_final.odb
-	ODB=$< NETLIST=$(FLOW_DIR)/1_synth.v CHAINS=$(FLOW_DIR)/scan_chains.txt SLICES=$(FLOW_DIR)/slice_columns.txt \
-	  $(OPENROAD) scripts/check_rules.tcl 2>&1 | tee $(FLOW_DIR)/logs/check_rules_final.log
+	$(RULE_INPUTS) ODB=$< $(OPENROAD) scripts/check_rules.tcl 2>&1 | tee $(FLOW_DIR)/logs/check_rules_final.log
 
 # the whole sign-off, from a clean checkout to GDS, with the project's own checks beside it; outside CI
 # Every step runs even when an earlier one fails, and the target fails if any did.

@@ -19,15 +19,8 @@ work=${RESET_SIM_DIR:-build/reset_sim}
 mkdir -p "$work"
 
 # cell models
-# The netlist uses the LVT names and the kit has RVT models only. QN gets 20 ps so that the testbench, which samples
-# at the clock edge, sees the value from before the edge.
-[ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
-kit=$FLOW_HOME/platforms/asap7/verilog/stdcell
-sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' -e '/^module \(ICGx1\|DFFASRHQNx1\)_ASAP7_75t_L /,/^endmodule/d' \
-  -e 's/buf (QN, int_fwire_IQN);/buf #0.02 (QN, int_fwire_IQN);/' "$kit"/asap7sc7p5t_*.v "$kit/empty.v" \
-  >"$work/cells.v" || fail "cannot read the cell models in $kit"
-grep -q '^module DFFHQNx1_ASAP7_75t_L ' "$work/cells.v" || fail "no DFFHQNx1 model in $kit"
-grep -q 'buf #0.02 (QN' "$work/cells.v" || fail "cannot add the QN delay to the flop models"
+scripts/cell_models.sh "$work/cells.v" || fail "no cell models"
+grep -q '^module DFFHQNx1_ASAP7_75t_L ' "$work/cells.v" || fail "no DFFHQNx1 model in the kit"
 
 # bad copy, in which the HRESP register holds its power-up value instead of resetting
 if [ "$bad" -eq 1 ]; then

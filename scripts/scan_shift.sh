@@ -49,15 +49,8 @@ awk '$1 == "chain" { chain = $2; n = 0; next }
   NF { printf "  assign member[%d][%d] = dut.\\%s .QN;\n", chain, n++, $1 }' "$chains" >"$work/members.svh"
 
 # cell models
-# The netlist uses the LVT names and the kit has RVT models only. QN gets 20 ps so that a flop whose clock comes
-# through a clock gate or clock buffer, some zero-delay steps late, still takes the old value of the flop before it.
-[ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
-kit=$FLOW_HOME/platforms/asap7/verilog/stdcell
-sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' -e '/^module \(ICGx1\|DFFASRHQNx1\)_ASAP7_75t_L /,/^endmodule/d' \
-  -e 's/buf (QN, int_fwire_IQN);/buf #0.02 (QN, int_fwire_IQN);/' "$kit"/asap7sc7p5t_*.v "$kit/empty.v" \
-  >"$work/cells.v" || fail "cannot read the cell models in $kit"
-grep -q '^module SDFHx1_ASAP7_75t_L ' "$work/cells.v" || fail "no SDFHx1 model in $kit"
-grep -q 'buf #0.02 (QN' "$work/cells.v" || fail "cannot add the QN delay to the flop models"
+scripts/cell_models.sh "$work/cells.v" || fail "no cell models"
+grep -q '^module SDFHx1_ASAP7_75t_L ' "$work/cells.v" || fail "no SDFHx1 model in the kit"
 
 # broken copy, with the SI of the middle flop of one chain tied low
 if [ -n "$broken" ]; then
