@@ -9,12 +9,11 @@ set_wire_models
 # macro clock pins
 # The tree builder would give the ten macros a tree of their own, clocked well before the registers, so their clock
 # pins are taken off the clock nets here and joined to the register tree once it is built.
-set macro_clocks {}
+set macros {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  set pin [$inst findITerm clk]
-  lappend macro_clocks [list $inst [$pin getNet]]
-  $pin disconnect
+  lappend macros $inst
+  [$inst findITerm clk] disconnect
 }
 
 # register tree, LVT buffers
@@ -48,8 +47,7 @@ set macro_buffer [$db findMaster BUFx8_ASAP7_75t_L]
 set halo [ord::microns_to_dbu 2.2]
 set strip_taps {}
 set transpose_taps {}
-foreach entry $macro_clocks {
-  lassign $entry inst root
+foreach inst $macros {
   set pin [$inst findITerm clk]
   lassign [$pin getAvgXY] found pin_x pin_y
   regsub -all {[^A-Za-z0-9]+} [plain_name $inst] _ name
