@@ -11,7 +11,7 @@ module sra_row_slice (
   output logic [23:0] accumulator
 );
 
-  logic signed [13:0] ring_slot [4];
+  logic [3:0][13:0]   ring_slot;
   logic signed [4:0]  point [4];
   logic signed [17:0] product_q [4];
   logic signed [19:0] sum_q;
@@ -43,7 +43,7 @@ module sra_row_slice (
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < 4; j++) begin
-      product_q[j] <= 18'(point[j]) * 18'(ring_slot[j]);
+      product_q[j] <= 18'(point[j]) * 18'($signed(ring_slot[j]));
     end
   end
 
