@@ -16,12 +16,24 @@ foreach inst [$block getInsts] {
   [$inst findITerm clk] disconnect
 }
 
+# clock gates
+# The tree builder balances the registers behind a clock gate coarsely: those of one tap-table word came 30 ps after
+# the rest (run 20) and those of one row-reader bank 35 ps (run 25). The gates are moved on the tree once it is built.
+set db [ord::get_db]
+set clock_gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend clock_gates $inst
+  }
+}
+
 # register tree, LVT buffers
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable \
   -repair_clock_nets
+
 
 # timing with the built tree
 # The constraints are read again so that the port budgets take their reference pins.
@@ -41,13 +53,16 @@ foreach pin [all_registers -clock clk_core -clock_pins] {
 set target [median $register_arrivals]
 puts [format "cts: median clk_core arrival at the registers %.1f ps" $target]
 
-# a BUFx8 beside each macro clock pin, in the channel that the pins face
-set db [ord::get_db]
+# transpose macros: a BUFx8 beside each clock pin, in the channel that the pins face
 set macro_buffer [$db findMaster BUFx8_ASAP7_75t_L]
 set halo [ord::microns_to_dbu 2.2]
-set strip_taps {}
+set strip_macros {}
 set transpose_taps {}
 foreach inst $macros {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    lappend strip_macros $inst
+    continue
+  }
   set pin [$inst findITerm clk]
   lassign [$pin getAvgXY] found pin_x pin_y
   regsub -all {[^A-Za-z0-9]+} [plain_name $inst] _ name
@@ -64,35 +79,59 @@ foreach inst $macros {
   $buffer setPlacementStatus PLACED
   [$buffer findITerm Y] connect $net
   $pin connect $net
-  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
-    lappend strip_taps [list $inst $buffer]
-  } else {
-    lappend transpose_taps [list $inst $buffer]
-  }
+  lappend transpose_taps [list $inst $buffer]
 }
 
-# strip macros on a trunk of their own
-# The eight strip macro pins lie mid-height along the north band, where no branch of the register tree passes. A
-# BUFx12 at the middle of the band's lower edge drives their buffers. It is fed from the level of the register tree
-# whose nearest net brings the latest strip macro closest to the median register without passing it by more than 10
-# ps, which in practice is the net of the first tree buffer.
+# strip macros on a tree of their own
+# The eight strip macro pins lie at the top of the north band, where no branch of the register tree passes. A BUFx12
+# below the middle of the band drives a BUFx12 at mid-height in the channel of each bank pair, which clocks both
+# macros of the pair. A single trunk driving a BUFx8 at each pin spread the macros over 56 ps (run 20), and a third
+# level of buffers put them 18 ps after the median register, which took 2,200 more hold buffers at their inputs
+# (run 25).
 set strip_y Inf
-set strip_x {}
-foreach tap $strip_taps {
-  lassign $tap inst buffer
-  set strip_y [expr {min($strip_y, [[$inst getBBox] yMin])}]
-  lappend strip_x [lindex [[$inst findITerm clk] getAvgXY] 1]
+set pair_x {}
+set pair_y {}
+set pair_pins {}
+foreach inst $strip_macros {
+  set box [$inst getBBox]
+  set strip_y [expr {min($strip_y, [$box yMin])}]
+  regexp $strip_bank_pattern [plain_name $inst] -> bank
+  dict lappend pair_x $bank [lindex [[$inst findITerm clk] getAvgXY] 1]
+  dict set pair_y $bank [expr {([$box yMin] + [$box yMax]) / 2}]
+  dict lappend pair_pins $bank [$inst findITerm clk]
 }
-set trunk_x [expr {round(([tcl::mathfunc::min {*}$strip_x] + [tcl::mathfunc::max {*}$strip_x]) / 2.0)}]
+if {[lsort [dict keys $pair_pins]] ne {0 1 2 3} || [lsort -unique [lmap {bank pins} $pair_pins {llength $pins}]] ne 2} {
+  error "cts: the strip macros do not form four bank pairs"
+}
 set trunk_y [expr {$strip_y - [ord::microns_to_dbu 3.0]}]
-set trunk [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] strip_macro_clock_trunk]
-$trunk setLocation $trunk_x $trunk_y
-$trunk setPlacementStatus PLACED
-set trunk_net [odb::dbNet_create $block strip_macro_clock]
-$trunk_net setSigType CLOCK
-[$trunk findITerm Y] connect $trunk_net
-foreach tap $strip_taps {
-  [[lindex $tap 1] findITerm A] connect $trunk_net
+set strip_master [$db findMaster BUFx12_ASAP7_75t_L]
+
+proc place_clock_buffer {name master x y} {
+  set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
+  $buffer setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_out]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  return $buffer
+}
+
+set channel_x {}
+foreach bank {0 1 2 3} {
+  lassign [dict get $pair_x $bank] first second
+  dict set channel_x $bank [expr {($first + $second) / 2.0}]
+  set pair_buffer [place_clock_buffer strip_macro_clock_pair$bank $strip_master [dict get $channel_x $bank] \
+    [dict get $pair_y $bank]]
+  foreach pin [dict get $pair_pins $bank] {
+    $pin connect [[$pair_buffer findITerm Y] getNet]
+  }
+  dict set pair_buffers $bank $pair_buffer
+}
+set channels [dict values $channel_x]
+set trunk_x [expr {round(([tcl::mathfunc::min {*}$channels] + [tcl::mathfunc::max {*}$channels]) / 2.0)}]
+set trunk [place_clock_buffer strip_macro_clock_trunk $strip_master $trunk_x $trunk_y]
+dict for {bank pair_buffer} $pair_buffers {
+  [$pair_buffer findITerm A] connect [[$trunk findITerm Y] getNet]
 }
 
 proc net_driver {net} {
@@ -113,40 +152,49 @@ proc driver_distance {net x y} {
   expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}
 }
 
-proc latest_macro {taps} {
+proc latest_macro {macros} {
   set latest 0
-  foreach tap $taps {
-    set latest [expr {max($latest, [get_property [get_pins "[[lindex $tap 0] getName]/clk"] arrival_max_rise])}]
+  foreach inst $macros {
+    set latest [expr {max($latest, [get_property [get_pins "[$inst getName]/clk"] arrival_max_rise])}]
   }
   return $latest
 }
 
-set nearest {}
-foreach net [$block getNets] {
-  if {![regexp {^clknet_(\d+)_.*clk_core_regs$} [$net getName] -> level]} continue
-  set distance [driver_distance $net $trunk_x $trunk_y]
-  if {![dict exists $nearest $level] || $distance < [lindex [dict get $nearest $level] 1]} {
-    dict set nearest $level [list $net $distance]
+# The trunk is fed from the clock port through a chain of BUFx4, as many as bring the latest strip macro closest to 10
+# ps before the median register. The first buffer of the chain sits at the port, so that the port drives one short
+# stub beside the root of the register tree. Fed from the root net of the register tree the macros came 10 ps after the median,
+# and their inputs, which need about 50 ps of hold, took 2,200 more hold buffers (run 25). Fed from the port alone
+# they came 71 ps before it, which is more than the skew target allows.
+set aim [expr {$target - 10}]
+set chain_master [$db findMaster BUFx4_ASAP7_75t_L]
+set clock_port [$block findBTerm clk_core]
+set chain_net [$clock_port getNet]
+set port_box [$clock_port getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {[$port_box yMax] + [ord::microns_to_dbu 2.0]}]
+[$trunk findITerm A] connect $chain_net
+estimate_parasitics -placement
+set latest [latest_macro $strip_macros]
+set step Inf
+set stages 0
+while {$stages < 12 && ($stages == 0 ? $latest < $aim - 5 : abs($latest + $step - $aim) < abs($latest - $aim))} {
+  incr stages
+  if {$stages == 1} {
+    set chain_buffer [place_clock_buffer strip_macro_clock_delay$stages $chain_master $port_x $port_y]
+  } else {
+    set chain_x [expr {$trunk_x + [$strip_master getWidth] / 2}]
+    set chain_buffer [place_clock_buffer strip_macro_clock_delay$stages $chain_master $chain_x $trunk_y]
   }
-}
-set choice ""
-dict for {level entry} $nearest {
-  set net [lindex $entry 0]
   [$trunk findITerm A] disconnect
-  [$trunk findITerm A] connect $net
+  [$chain_buffer findITerm A] connect $chain_net
+  set chain_net [[$chain_buffer findITerm Y] getNet]
+  [$trunk findITerm A] connect $chain_net
   estimate_parasitics -placement
-  set latest [latest_macro $strip_taps]
-  puts [format "cts: strip macro trunk from %s, latest strip macro at %.1f ps" [$net getName] $latest]
-  if {$latest <= $target + 10 && ($choice eq "" || $latest > [lindex $choice 1])} {
-    set choice [list $net $latest]
-  }
+  set previous $latest
+  set latest [latest_macro $strip_macros]
+  set step [expr {$latest - $previous}]
 }
-if {$choice eq ""} {
-  error "cts: no level of the register tree brings the strip macros within 10 ps of the median register"
-}
-[$trunk findITerm A] disconnect
-[$trunk findITerm A] connect [lindex $choice 0]
-puts [format "cts: strip macro trunk fed from %s" [[lindex $choice 0] getName]]
+puts [format "cts: strip macro trunk fed from clk_core through %d BUFx4, latest strip macro at %.1f ps" $stages $latest]
 
 # transpose macros
 # The transpose macros sit among the registers of the south-east corner, so each buffer is fed from the net one
@@ -168,6 +216,95 @@ foreach tap $transpose_taps {
   [$buffer findITerm A] connect $source
   puts [format "cts: %s fed from %s" [plain_name $inst] [$source getName]]
 }
+
+# clock gates on the tree
+# A gate whose registers come more than 5 ps from the median on average is hung on the clock net, driven by a buffer
+# of the register tree within 30 um of the gate, that brings them closest to the median. The delay from the gate's
+# clock pin to its registers is taken as fixed while the net is chosen, so a net takes one moved gate at most, and a
+# move that leaves the registers further from the median is undone.
+proc gated_arrival {gate} {
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  set sum 0.0
+  set count 0
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} continue
+      set inst [$term getInst]
+      if {[[$inst getMaster] isSequential]} {
+        set sum [expr {$sum + [get_property [get_pins "[$inst getName]/[[$term getMTerm] getName]"] arrival_max_rise]}]
+        incr count
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend nets $output
+      }
+    }
+  }
+  if {!$count} {
+    error "cts: [plain_name $gate] clocks no register"
+  }
+  expr {$sum / $count}
+}
+estimate_parasitics -placement
+set tree_drivers {}
+foreach net [$block getNets] {
+  if {![regexp {^(clknet|delaynet)_.*clk_core} [$net getName]]} continue
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  lassign [$driver getLocation] x y
+  lappend tree_drivers [list $net $x $y [get_property [get_pins "[$driver getName]/Y"] arrival_max_rise]]
+}
+set reach [ord::microns_to_dbu 30.0]
+set moved {}
+set taken {}
+foreach gate $clock_gates {
+  set clock_pin [$gate findITerm CLK]
+  set registers [gated_arrival $gate]
+  if {abs($registers - $target) <= 5} continue
+  set delay [expr {$registers - [get_property [get_pins "[$gate getName]/CLK"] arrival_max_rise]}]
+  lassign [$gate getLocation] gate_x gate_y
+  set best ""
+  set best_arrival $registers
+  foreach entry $tree_drivers {
+    lassign $entry net x y arrival
+    if {abs($x - $gate_x) + abs($y - $gate_y) > $reach} continue
+    if {[dict exists $taken $net]} continue
+    set predicted [expr {$arrival + $delay}]
+    if {abs($predicted - $target) < abs($best_arrival - $target) - 5} {
+      set best $net
+      set best_arrival $predicted
+    }
+  }
+  if {$best ne ""} {
+    dict set taken $best 1
+    lappend moved $gate [$clock_pin getNet] $registers
+    $clock_pin disconnect
+    $clock_pin connect $best
+  }
+}
+
+# A move that left the registers further from the median is undone.
+estimate_parasitics -placement
+set undone 0
+foreach {gate net before} $moved {
+  set after [gated_arrival $gate]
+  set clock_pin [$gate findITerm CLK]
+  if {abs($after - $target) < abs($before - $target)} {
+    puts [format "cts: %s fed from %s, its registers on average from %.1f to %.1f ps" [plain_name $gate] \
+      [[$clock_pin getNet] getName] $before $after]
+  } else {
+    $clock_pin disconnect
+    $clock_pin connect $net
+    incr undone
+    puts [format "cts: %s left on %s at %.1f ps (%.1f ps when moved)" [plain_name $gate] [$net getName] $before $after]
+  }
+}
+if {$undone} {
+  estimate_parasitics -placement
+}
+
 global_connect
 estimate_parasitics -placement
 

@@ -11,7 +11,15 @@ read_constraints constraints/verden_sra.func.sdc
 check_constrained
 
 # outline
-# The core holds the synthesized cells and the macros at 53% utilization and is 1.5 times as wide as high.
+# The outline is fixed at RTL freeze. It was sized from the synthesized netlist of run 23 (7,114 um2 of cells and
+# 14,348 um2 of macros) for 53% utilization, 1.5 times as wide as high, on whole rows and sites.
+set core_width 246.672
+set core_height 164.430
+set site_width 0.054
+set margin 1.080
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+
 set block [ord::get_db_block]
 set cell_area 0.0
 set macro_area 0.0
@@ -24,15 +32,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set row_height 0.270
-set site_width 0.054
-set core_height [expr {ceil(sqrt(($cell_area + $macro_area) / 0.53 / 1.5) / $row_height) * $row_height}]
-set core_width [expr {ceil(1.5 * $core_height / $site_width) * $site_width}]
-set margin 1.080
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-puts [format "outline: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "outline: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um (%.1f%% utilization), die %.3f x %.3f um" \
+  $cell_area $macro_area $core_width $core_height [expr {100 * ($cell_area + $macro_area) / $core_width / $core_height}] \
+  $die_width $die_height]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]

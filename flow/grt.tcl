@@ -15,9 +15,9 @@ global_route -congestion_iterations 100 -congestion_report_file $flow_dir/report
 
 # repair with global-route parasitics
 # Slews that met the limit on the global-route estimate came out up to 11% over it once extracted (run 18), so the
-# repair keeps a 10% margin.
+# repair keeps a 20% margin.
 estimate_parasitics -global_routing
-repair_design -slew_margin 10
+repair_design -slew_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

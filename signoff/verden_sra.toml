@@ -72,9 +72,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps registers to scan flops and stitches the 16 chains after placement"
 
-# power from the sustained workload; IR sources at bump sites about 50 um apart on each rail's M9 straps,
-# written by scripts/bump_sites.tcl from the placed database
+# power from the sustained workload
+# IR sources are 16 um bump pads, each rail's 43.2 x 50 um apart with the other rail's rows between, fed on the M9
+# strap under each pad. scripts/bump_sites.tcl writes them from the database.
 [power]
 mode = "func"
-sources.VDD = [["M9", 15.88, 33.00], ["M9", 15.88, 83.00], ["M9", 15.88, 133.00], ["M9", 59.08, 33.00], ["M9", 59.08, 83.00], ["M9", 59.08, 133.00], ["M9", 102.28, 33.00], ["M9", 102.28, 83.00], ["M9", 102.28, 133.00], ["M9", 145.48, 33.00], ["M9", 145.48, 83.00], ["M9", 145.48, 133.00], ["M9", 188.68, 33.00], ["M9", 188.68, 83.00], ["M9", 188.68, 133.00], ["M9", 231.88, 33.00], ["M9", 231.88, 83.00], ["M9", 231.88, 133.00]]
-sources.VSS = [["M9", 5.08, 33.00], ["M9", 5.08, 83.00], ["M9", 5.08, 133.00], ["M9", 48.28, 33.00], ["M9", 48.28, 83.00], ["M9", 48.28, 133.00], ["M9", 91.48, 33.00], ["M9", 91.48, 83.00], ["M9", 91.48, 133.00], ["M9", 134.68, 33.00], ["M9", 134.68, 83.00], ["M9", 134.68, 133.00], ["M9", 177.88, 33.00], ["M9", 177.88, 83.00], ["M9", 177.88, 133.00], ["M9", 221.08, 33.00], ["M9", 221.08, 83.00], ["M9", 221.08, 133.00]]
+sources.VDD = [["M9", 21.28, 17.00], ["M9", 21.28, 21.00], ["M9", 21.28, 25.00], ["M9", 21.28, 29.00], ["M9", 21.28, 33.00], ["M9", 21.28, 67.00], ["M9", 21.28, 71.00], ["M9", 21.28, 75.00], ["M9", 21.28, 79.00], ["M9", 21.28, 83.00], ["M9", 21.28, 117.00], ["M9", 21.28, 121.00], ["M9", 21.28, 125.00], ["M9", 21.28, 129.00], ["M9", 21.28, 133.00], ["M9", 64.48, 17.00], ["M9", 64.48, 21.00], ["M9", 64.48, 25.00], ["M9", 64.48, 29.00], ["M9", 64.48, 33.00], ["M9", 64.48, 67.00], ["M9", 64.48, 71.00], ["M9", 64.48, 75.00], ["M9", 64.48, 79.00], ["M9", 64.48, 83.00], ["M9", 64.48, 117.00], ["M9", 64.48, 121.00], ["M9", 64.48, 125.00], ["M9", 64.48, 129.00], ["M9", 64.48, 133.00], ["M9", 107.68, 17.00], ["M9", 107.68, 21.00], ["M9", 107.68, 25.00], ["M9", 107.68, 29.00], ["M9", 107.68, 33.00], ["M9", 107.68, 67.00], ["M9", 107.68, 71.00], ["M9", 107.68, 75.00], ["M9", 107.68, 79.00], ["M9", 107.68, 83.00], ["M9", 107.68, 117.00], ["M9", 107.68, 121.00], ["M9", 107.68, 125.00], ["M9", 107.68, 129.00], ["M9", 107.68, 133.00], ["M9", 150.88, 17.00], ["M9", 150.88, 21.00], ["M9", 150.88, 25.00], ["M9", 150.88, 29.00], ["M9", 150.88, 33.00], ["M9", 150.88, 67.00], ["M9", 150.88, 71.00], ["M9", 150.88, 75.00], ["M9", 150.88, 79.00], ["M9", 150.88, 83.00], ["M9", 150.88, 117.00], ["M9", 150.88, 121.00], ["M9", 150.88, 125.00], ["M9", 150.88, 129.00], ["M9", 150.88, 133.00], ["M9", 194.08, 17.00], ["M9", 194.08, 21.00], ["M9", 194.08, 25.00], ["M9", 194.08, 29.00], ["M9", 194.08, 33.00], ["M9", 194.08, 67.00], ["M9", 194.08, 71.00], ["M9", 194.08, 75.00], ["M9", 194.08, 79.00], ["M9", 194.08, 83.00], ["M9", 194.08, 117.00], ["M9", 194.08, 121.00], ["M9", 194.08, 125.00], ["M9", 194.08, 129.00], ["M9", 194.08, 133.00], ["M9", 237.28, 17.00], ["M9", 237.28, 21.00], ["M9", 237.28, 25.00], ["M9", 237.28, 29.00], ["M9", 237.28, 33.00], ["M9", 237.28, 67.00], ["M9", 237.28, 71.00], ["M9", 237.28, 75.00], ["M9", 237.28, 79.00], ["M9", 237.28, 83.00], ["M9", 237.28, 117.00], ["M9", 237.28, 121.00], ["M9", 237.28, 125.00], ["M9", 237.28, 129.00], ["M9", 237.28, 133.00]]
+sources.VSS = [["M9", 37.48, 42.00], ["M9", 37.48, 46.00], ["M9", 37.48, 50.00], ["M9", 37.48, 54.00], ["M9", 37.48, 58.00], ["M9", 37.48, 92.00], ["M9", 37.48, 96.00], ["M9", 37.48, 100.00], ["M9", 37.48, 104.00], ["M9", 37.48, 108.00], ["M9", 37.48, 142.00], ["M9", 37.48, 146.00], ["M9", 37.48, 150.00], ["M9", 37.48, 154.00], ["M9", 37.48, 158.00], ["M9", 80.68, 42.00], ["M9", 80.68, 46.00], ["M9", 80.68, 50.00], ["M9", 80.68, 54.00], ["M9", 80.68, 58.00], ["M9", 80.68, 92.00], ["M9", 80.68, 96.00], ["M9", 80.68, 100.00], ["M9", 80.68, 104.00], ["M9", 80.68, 108.00], ["M9", 80.68, 142.00], ["M9", 80.68, 146.00], ["M9", 80.68, 150.00], ["M9", 80.68, 154.00], ["M9", 80.68, 158.00], ["M9", 123.88, 42.00], ["M9", 123.88, 46.00], ["M9", 123.88, 50.00], ["M9", 123.88, 54.00], ["M9", 123.88, 58.00], ["M9", 123.88, 92.00], ["M9", 123.88, 96.00], ["M9", 123.88, 100.00], ["M9", 123.88, 104.00], ["M9", 123.88, 108.00], ["M9", 123.88, 142.00], ["M9", 123.88, 146.00], ["M9", 123.88, 150.00], ["M9", 123.88, 154.00], ["M9", 123.88, 158.00], ["M9", 167.08, 42.00], ["M9", 167.08, 46.00], ["M9", 167.08, 50.00], ["M9", 167.08, 54.00], ["M9", 167.08, 58.00], ["M9", 167.08, 92.00], ["M9", 167.08, 96.00], ["M9", 167.08, 100.00], ["M9", 167.08, 104.00], ["M9", 167.08, 108.00], ["M9", 167.08, 142.00], ["M9", 167.08, 146.00], ["M9", 167.08, 150.00], ["M9", 167.08, 154.00], ["M9", 167.08, 158.00], ["M9", 210.28, 42.00], ["M9", 210.28, 46.00], ["M9", 210.28, 50.00], ["M9", 210.28, 54.00], ["M9", 210.28, 58.00], ["M9", 210.28, 92.00], ["M9", 210.28, 96.00], ["M9", 210.28, 100.00], ["M9", 210.28, 104.00], ["M9", 210.28, 108.00], ["M9", 210.28, 142.00], ["M9", 210.28, 146.00], ["M9", 210.28, 150.00], ["M9", 210.28, 154.00], ["M9", 210.28, 158.00]]
