@@ -132,7 +132,11 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/klayout.lyt
 # hand-off views: GDS, LEF abstract, Liberty at the slow and fast corners, netlist, SPEF and SDC
 views: $(FLOW_DIR)/views/verden_sra_slow.lib $(FLOW_DIR)/views/verden_sra_fast.lib
 
-$(FLOW_DIR)/views/verden_sra_%.lib: $(FLOW_DIR)/6_final.gds
+$(FLOW_DIR)/views.stamp: $(FLOW_DIR)/6_final.gds FORCE
+	scripts/stamp.sh $@ $< flow/setup.tcl flow/views.tcl constraints/verden_sra.func.sdc \
+	  constraints/verden_sra.common.sdc
+
+$(FLOW_DIR)/views/verden_sra_%.lib: $(FLOW_DIR)/views.stamp
 	CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW_DIR)/logs/views_$*.log
 
 # checks that CI runs
