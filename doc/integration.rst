@@ -54,13 +54,11 @@ corner.
 Power
 =====
 
-The block's supply pins are the VDD and VSS straps on M9, 1.6 um wide, every 21.6 um for each net. The IR analysis
-feeds each rail at bump sites on every second M9 strap of the rail (43.2 um apart) in rows 50 um apart, 18 sites a
-rail, so that the drop covers the path from the bumps to the cells. The top must place its bumps at that pitch or
-closer, or repeat the analysis. At 73.1 mW (run 18, the sustained workload at 909 ps, with 2.0 mW for each 256x128
-macro and 1.5 mW for each 64x256 macro on top of their Liberty power) the static drop is 3.88% on VDD and 4.14% on
-VSS, over the 3% that the specification gives the block. The drop of the top's own grid adds to it.
-
+The block's supply pins are the VDD and VSS straps on M9, 1.6 um wide, every 10.8 um for each net. The IR analysis
+feeds each rail at bump sites on every fourth M9 strap of the rail (43.2 um apart) in rows 50 um apart, with the rows
+of VDD and VSS 25 um apart, 18 sites for VDD and 15 for VSS. Each bump is taken as a 16 um pad on the strap of its
+rail, fed at five points along 16 um of it. The top must place bumps of that size at that pitch or closer, or repeat
+the analysis. The drop of the top's own grid adds to the block's.
 
 Test
 ====

@@ -446,19 +446,20 @@ still sampling. After its reset, neither side starts a handshake until it sees t
 Floorplan
 =========
 
-The floorplan script sizes the core from the synthesized area at 53% utilization, 1.5 times as wide as high. The plan
-for 50,000 cells and the figures of the built netlist (run 8 in the runs table) are below. The outline is fixed at RTL
-freeze from the area measured then.
+The RTL is frozen at commit 37baadd. The outline was then fixed in the floorplan script from the area of the frozen
+RTL's synthesized netlist (run 23) at 53% utilization, 1.5 times as wide as high, on the site and row grid. From the
+freeze on, an RTL change needs a reason from a report, a review or a failing test. The plan for 50,000 cells and the
+figures of run 23 are below.
 
-==============  =====================  ===================  ====================================
-Item            Plan                   Run 8                Derivation
-==============  =====================  ===================  ====================================
-Standard cells  7,500 um2              7,174 um2            Liberty area at synthesis
-Macros          14,350 um2             14,042 um2           Liberty area (14,348 um2 of outline)
-Core area       41,200 um2             40,689 um2           21,522 um2 of cell and macro outlines
-Core outline    250 x 167 um           247.05 x 164.70 um   at 53%, 1.5:1, on the site and row grid
-Die             -                      249.21 x 166.86 um   core and a 1.08 um margin
-==============  =====================  ===================  ====================================
+==============  =====================  ======================  ====================================
+Item            Plan                   Run 23 (fixed)          Derivation
+==============  =====================  ======================  ====================================
+Standard cells  7,500 um2              7,114 um2               Liberty area at synthesis
+Macros          14,350 um2             14,348 um2              macro outlines
+Core area       41,200 um2             40,560 um2              21,462 um2 of cells and macros at 53%
+Core outline    250 x 167 um           246.672 x 164.430 um    1.5:1, on the site and row grid
+Die             -                      248.832 x 166.590 um    core and a 1.08 um margin, 41,453 um2
+==============  =====================  ======================  ====================================
 
 The north band is the full height of the strip macros (84.0 um). It holds the eight strip macros as four facing
 pairs, banks 0 to 3 from west to east. In each pair bank b of buffer A is mirrored (pins east) and bank b of buffer B
@@ -503,12 +504,20 @@ Clock tree
 ==========
 
 The clk_core tree is built with LVT buffers on the upper signal layers. The register tree is built first, and the
-macro clock pins (which face the channels) are then hung on it. Each macro pin has a BUFx8 of its own in the channel
-beside it. The eight strip macros are driven from a BUFx12 trunk below the middle of the north band, fed from the
-level of the register tree that brings them nearest the median register arrival, and the two transpose macros from
-one level above their nearest leaf. The registers on the ``evt_*``, ``pix_*`` and ``ahb_*`` paths are meant to go on
-balanced leaves of their own, because they sit at the die edges, about 125 um either side of the clock pin. The
-clock-tree stage does not build those leaves yet.
+macro clock pins (which face the channels) are then hung on it.
+
+The eight strip macro pins lie at the top of the north band, where no branch of the register tree passes, so they
+have a tree of their own. A BUFx12 below the middle of the band drives a BUFx12 at mid-height in the channel of each
+bank pair, which clocks both macros of the pair. The trunk is fed from the ``clk_core`` pin through a chain of BUFx4,
+the first at the pin, as many as bring the strip macros closest to 10 ps before the median register. The macros are
+kept ahead of the registers because their inputs need about 50 ps of hold. The two transpose macros have a BUFx8
+each, fed from one level above their nearest leaf.
+
+The tree builder balances the registers behind a clock gate coarsely, so each gate whose registers come more than 5
+ps from the median on average is hung on a nearby net of the register tree that brings them closer. The registers on
+the ``evt_*``, ``pix_*`` and ``ahb_*`` paths are meant to go on balanced leaves of their own, because they sit at the
+die edges, about 125 um either side of the clock pin. The clock-tree stage does not build those leaves. The clock
+script measures their spread, which is within the limit without them.
 
 ================================================================  ======  ============
 Target                                                            Limit   Corner
@@ -546,15 +555,20 @@ Layer   Use
 M1, M2  rails along the standard-cell rows
 M5, M6  straps, which also cross the macros' M4 supply pins and connect to them
 M7      straps
-M8, M9  mesh. The M9 straps are the block's supply pins.
+M8, M9  mesh of 1.6 um straps, every 10.8 um for each net. The M9 straps are the block's supply pins.
 ======  =======================================================================
 
-Static IR drop must stay within 3% per rail, 18.9 mV at 0.63 V. The analysis uses 2.0 mW for each 256x128 macro and
-1.5 mW for each 64x256 macro, 19 mW for the ten. The block is taken as roughly 40 mW over 0.042 mm2, which at 0.63 V
-at the slow corner is about 63 mA per rail, or 1.5 A/mm2. Each rail is fed at bump sites on M9 about 50 um apart,
-about 15 sites over the core, so each site carries about 4 mA. The 3% then covers the whole path from the bumps to
-the cells, and the integration notes state the bump pitch assumed. The power figure is an estimate until the power of
-the sustained workload is measured.
+Static IR drop must stay within 3% per rail. The analysis uses 2.0 mW for each 256x128 macro and 1.5 mW for each
+64x256 macro, 19 mW for the ten, on top of the power of the sustained workload (73.1 mW in all in run 18, about 105
+mA per rail at 0.7 V). Each rail is fed at bump sites on M9, so that the 3% covers the whole path from the bumps to
+the cells. The sites of a rail stand 43.2 um apart along the die and 50 um apart across it, 18 for VDD and 15 for VSS,
+and the rows of the two rails alternate, 25 um apart. A bump is taken as a 16 um pad joined to the M9 strap of its
+rail beneath it, so each site feeds that strap at five points over 16 um. The integration notes state these
+assumptions.
+
+No signal uses M8 or M9, so the mesh there is dense. With each net every 21.6 um and one feed point a bump, the drop
+was 3.9% on VDD and 4.1% on VSS (run 18). With each net every 10.8 um and the bumps as pads, the same routed design
+dropped 1.1% and 1.7% (run 24).
 
 
 DFT
