@@ -31,6 +31,13 @@ Run  Date   Commit   Stage reached              Cells    Setup WNS  TNS       Ho
 19   12-20  111b077  placement (CI)             -        +21.8 ps   0         -         -         -    -         r019_next_tree
 20   12-20  111b077  clock tree                 71,369   +10.9 ps   0         +14.3 ps  -         -    -         r019_next_tree
 21   12-20  111b077  global route               71,460   +5.8 ps    0         +10.0 ps  0         -    8,334     r019_next_tree
+22   12-21  111b077  route and extraction       -        +28.4 ps   0         +1.5 ps   0         0    -         r022_routed_next_tree
+23   12-21  37baadd  synthesis, frozen RTL      60,057   -          -         -         -         -    7,114     r023_rtl_freeze
+24   12-21  b17edf8  IR, mesh on run 16 (copy)  -        -          -         -         -         -    -         r024_power_mesh
+25   12-21  b17edf8  clock tree, stopped        -        -          -         -         -         -    -         r025_strip_macro_tree
+26   12-21  b17edf8  placement                  65,846   +7.3 ps    0         -         -         -    7,774     r026_frozen_routed
+26   12-21  b17edf8  clock tree                 71,403   +27.6 ps   0         +14.8 ps  -         -    8,324     r026_frozen_routed
+26   12-21  b17edf8  global route               71,491   +18.4 ps   0         +10.0 ps  0         -    8,335     r026_frozen_routed
 ===  =====  =======  =========================  =======  =========  ========  ========  ========  ===  ========  ======================
 
 Runs 3 to 6 used the TILE = 32 netlist of run 2, elaborated from RTL that still sized the tap table for 64 taps.
