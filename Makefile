@@ -11,7 +11,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 export FLOW_DIR SYNTH_DIR RTL_FILES
 export TMPDIR := /tmp
 
-.PHONY: all synth floorplan place cts grt route final gds views clean FORCE ci test function rules early model picture scan-shift reset-sim clock-report cell-share final-rules signoff
+.PHONY: all synth floorplan place cts grt route eco final gds views clean FORCE ci test function rules early model picture scan-shift reset-sim clock-report cell-share final-rules signoff
 
 all: place
 
@@ -21,6 +21,7 @@ place: $(FLOW_DIR)/3_place.odb
 cts: $(FLOW_DIR)/4_cts.odb
 grt: $(FLOW_DIR)/5_1_grt.odb
 route: $(FLOW_DIR)/5_route.odb
+eco: $(FLOW_DIR)/5_3_eco.odb
 final: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
 
@@ -106,10 +107,20 @@ $(FLOW_DIR)/route.stamp: $(FLOW_DIR)/5_1_grt.odb FORCE
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.stamp
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_route.log
 
+# ECO on the extracted wires of the routed design
+$(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/5_route.odb FORCE
+	scripts/stamp.sh $@ $< flow/setup.tcl flow/slvt.tcl flow/extract.tcl flow/eco.tcl flow/report.tcl \
+	  constraints/verden_sra.func.sdc constraints/verden_sra.common.sdc
+
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/eco.stamp $(FAST_LIBS)
+	ODB=$(FLOW_DIR)/5_route.odb SPEF=$(FLOW_DIR)/5_route.spef $(OPENROAD) flow/extract.tcl 2>&1 | \
+	  tee $(FLOW_DIR)/logs/5_2_extract.log
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_3_eco.log
+
 # extraction and views
-$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/5_route.odb FORCE
-	scripts/stamp.sh $@ $< flow/setup.tcl flow/final.tcl flow/report.tcl constraints/verden_sra.func.sdc \
-	  constraints/verden_sra.common.sdc
+$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/5_3_eco.odb FORCE
+	scripts/stamp.sh $@ $< flow/setup.tcl flow/slvt.tcl flow/final.tcl flow/report.tcl \
+	  constraints/verden_sra.func.sdc constraints/verden_sra.common.sdc
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/final.stamp
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_DIR)/logs/6_final.log
@@ -121,11 +132,13 @@ $(FLOW_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $< --output $@ --reference-dir $(FLOW_DIR) \
 	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-	  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+	  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+	  $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/klayout.lyt
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=verden_sra -rd in_def=$(FLOW_DIR)/6_final.def \
-	  -rd in_files=$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds -rd seal_file= -rd out_file=$@ \
+	  -rd in_files="$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds" \
+	  -rd seal_file= -rd out_file=$@ \
 	  -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
 	  2>&1 | tee $(FLOW_DIR)/logs/6_gds.log
 

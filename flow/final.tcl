@@ -1,6 +1,7 @@
 set corners {slow fast}
 source flow/setup.tcl
-read_db $flow_dir/5_route.odb
+source flow/slvt.tcl
+read_db $flow_dir/5_3_eco.odb
 set ::clock_tree_built 1
 read_constraints constraints/verden_sra.func.sdc
 set block [ord::get_db_block]

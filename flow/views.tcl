@@ -4,6 +4,7 @@
 # that the clock port's driving cell is not counted into every arc.
 set corners $::env(CORNER)
 source flow/setup.tcl
+source flow/slvt.tcl
 read_db $flow_dir/6_final.odb
 set ::clock_tree_built 1
 read_constraints constraints/verden_sra.func.sdc

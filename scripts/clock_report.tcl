@@ -27,6 +27,7 @@ set spread_limits {clk_core 45 clk_fabric 125}
 # design and constraints
 set corners {slow fast}
 source flow/setup.tcl
+source flow/slvt.tcl
 set_thread_count 4
 read_db $odb_file
 set ::clock_tree_built 1
@@ -91,7 +92,7 @@ proc stats {values} {
   list [tcl::mathfunc::min {*}$values] [expr {$sum / [llength $values]}] [tcl::mathfunc::max {*}$values]
 }
 
-set lines [list "Clock report for $odb_file" "" "Parasitics are $parasitics."]
+set lines [list "Clock report for $odb_file, written by scripts/clock_report.tcl" "" "Parasitics are $parasitics."]
 set failures 0
 proc line {text} {
   lappend ::lines $text
