@@ -38,6 +38,8 @@ Run  Date   Commit   Stage reached              Cells    Setup WNS  TNS       Ho
 26   12-21  b17edf8  placement                  65,846   +7.3 ps    0         -         -         -    7,774     r026_frozen_routed
 26   12-21  b17edf8  clock tree                 71,403   +27.6 ps   0         +14.8 ps  -         -    8,324     r026_frozen_routed
 26   12-21  b17edf8  global route               71,491   +18.4 ps   0         +10.0 ps  0         -    8,335     r026_frozen_routed
+26   12-21  b17edf8  route and sign-off         65,675   -0.1 ps    -0.1 ps   +3.0 ps   0         0    8,165     r026_frozen_routed
+27   12-21  5b68b3a  ECO and sign-off (PASS)    65,675   +18.1 ps   0         +3.0 ps   0         0    8,165     r027_eco_signoff
 ===  =====  =======  =========================  =======  =========  ========  ========  ========  ===  ========  ======================
 
 Runs 3 to 6 used the TILE = 32 netlist of run 2, elaborated from RTL that still sized the tap table for 64 taps.
