@@ -74,16 +74,17 @@ Verden-SRA interface specification. A bench run is named test=NAME.
      - At about 40 mW over 0.042 mm2, a block fed from all M9 straps dropped a few tenths of a percent, which says
        nothing about the path from the bumps.
      - medium
-     - The drop is computed with sources at bump sites about 50 um apart per rail, and the integration notes state the
-       pitch.
-     - sign-off ir check (run 18: 3.88% and 4.14%, open)
+     - The drop is computed with sources at 16 um bump pads about 50 um apart per rail, and the integration notes
+       state the pad size and pitch. The M8/M9 mesh carries each net every 10.8 um.
+     - sign-off ir check (run 27: 0.90% and 1.88%)
    * - R10
      - The ``evt`` and ``pix`` registers sit about 125 um either side of the clock pin, so a tree within 80 ps can
        still put them more than 45 ps from the mean arrival.
      - medium
      - Port registers are to be placed on balanced leaves of their own, which the clock-tree stage does not do yet.
-       Their spread is measured at each corner.
-     - clock script, sign-off clocks check (run 18: 47.2 ps against 45.45 ps, open)
+       The strip macros' own tree and the clock gates hung by arrival keep every register within the window without
+       them. Their spread is measured at each corner.
+     - clock script, sign-off clocks check (run 27: 35.2 ps against 45.45 ps)
    * - S1
      - An event of the closed strip still waiting on a bank conflict in another lane missed the strip, because the
        hand-over waited only for the marker to leave the write stage.

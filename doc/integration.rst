@@ -4,8 +4,8 @@ Verden-SRA integration notes
 
 ``verden_sra`` is handed to the top level as a hard block. This document gives what the top needs to place, clock,
 power and time it. The behaviour at the ports is in the Verden-SRA interface specification, and the internal design
-in the Verden-SRA block specification. The block is not signed off yet, so every figure below names the run that gave
-it, and the views are those of that run.
+in the Verden-SRA block specification. The block gives SIGNOFF PASS in run 27, and every figure below names the run
+that gave it.
 
 
 Views
@@ -32,8 +32,8 @@ on the macros' typical-only timing are estimates.
 Outline and pins
 ================
 
-The outline is not fixed until RTL freeze. In run 16 the die is 249.21 x 166.86 um with a core of 247.05 x 164.70 um
-and a margin of 1.08 um. The event pins are on the west edge below the strip macros, the pixel pins on the east edge
+The outline was fixed at RTL freeze (run 23). The die is 248.832 x 166.590 um (41,453 um2), with a core of 246.672
+x 164.430 um and a margin of 1.08 um. The event pins are on the west edge below the strip macros, the pixel pins on the east edge
 between the two macro bands, and the AHB-Lite, clock, reset and scan pins on the south edge, with ``clk_core`` at the
 middle of it. The north edge has no pins, so the block can abut its neighbour there.
 
@@ -43,13 +43,22 @@ Clock
 
 ``clk_core`` enters at the middle of the south edge. The port budgets count from the mean clk_core arrival at the
 registers, so the top balances the block against the front end and the fraction accumulator at that point. On the
-routed database (run 18) sign-off measured a mean arrival of 268.4 ps at the slow corner, 200.2 ps at the typical and
-161.8 ps at the fast, and a skew of 89.6 ps. The insertion-delay report of ``make clock-report`` gives the latest
-sink at 361.7 ps at the slow corner, against the 350 ps that the specification allows. Both clock targets are open.
+routed database of run 27 sign-off measures a mean arrival of 285.9 ps at the slow corner, 213.0 ps at the typical and
+171.4 ps at the fast, and puts every register within 35.2 ps of that mean at the slow corner. The insertion-delay
+report (runs/r027_clock_report.txt, written by ``make clock-report``) gives the latest sink at 337.0 ps and a skew of
+70.8 ps at the slow corner, against the 350 ps and 80 ps that the specification allows.
 
-``clk_fabric`` is the AHB-Lite HCLK and is asynchronous to ``clk_core``. Its mean arrival is 69.7 ps at the slow
+``clk_fabric`` is the AHB-Lite HCLK and is asynchronous to ``clk_core``. Its mean arrival is 72.0 ps at the slow
 corner.
 
+
+Timing
+======
+
+The views of run 27 carry 18.1 ps of setup slack inside the block at the slow corner and 3.0 ps of hold at the fast
+corner, the latter on a scan path from ``pix_data[9]`` into the row pass. A top that times the block flat may find
+hold a few ps worse than the block alone, so that path is the first to check there. Thirteen cells on one row-pass
+path are SLVT, swapped in by the ECO stage, and the GDS carries their SLVT layouts.
 
 Power
 =====
@@ -58,7 +67,9 @@ The block's supply pins are the VDD and VSS straps on M9, 1.6 um wide, every 10.
 feeds each rail at bump sites on every fourth M9 strap of the rail (43.2 um apart) in rows 50 um apart, with the rows
 of VDD and VSS 25 um apart, 18 sites for VDD and 15 for VSS. Each bump is taken as a 16 um pad on the strap of its
 rail, fed at five points along 16 um of it. The top must place bumps of that size at that pitch or closer, or repeat
-the analysis. The drop of the top's own grid adds to the block's.
+the analysis. At 73.0 mW (run 27, the sustained workload at 909 ps, with 2.0 mW for each 256x128 macro and 1.5 mW
+for each 64x256 macro on top of their Liberty power) the static drop is 0.90% on VDD and 1.88% on VSS, within the 3%
+that the specification gives the block. The drop of the top's own grid adds to it.
 
 Test
 ====

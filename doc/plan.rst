@@ -544,6 +544,16 @@ Interface  Time left in the cycle
 =========  =======================================================================================================
 
 
+Timing closure
+==============
+
+Placement is timed at the slow corner alone. From the clock tree on, the fast corner is loaded too, and each stage
+repairs with a margin that covers the next estimate's error: 10 ps of setup and 15 ps of hold after the clock tree,
+5 ps and 10 ps after global route, where slews are also held 20% under the limit. After detailed routing the ECO
+stage times the design on its extracted wires and swaps LVT logic cells on the worst setup paths to their SLVT twins
+until 3 ps of setup are left. An SLVT cell has its twin's outline and pins, so the swap changes no placement or wire,
+and the SLVT share stays far under its 28% limit.
+
 Power grid
 ==========
 
