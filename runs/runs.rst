@@ -47,4 +47,6 @@ Runs 7 onwards use the RTL as built, with the tap table sized by TILE. Runs 11, 
 were dropped or stopped (their records give them), and runs 12 to 14 ran the clock-tree stage described in their
 record on top of commit 6f5cc88. Cell counts include the 10 macros at synthesis
 and count placed instances (taps, endcaps and port buffers included) from placement to global route. From run 16 on,
-cells and area are the sign-off command's placed_cells and cell_area_um2, which leave out taps and fill.
+cells and area are the sign-off command's placed_cells and cell_area_um2, which leave out taps and fill. Run 25's
+tries were changes to flow/cts.tcl that were stopped, and its record gives them. Runs 26 and 27 ran in build folders
+of their own, and the sign-off command read them through a copy of signoff/verden_sra.toml whose files pointed there.
