@@ -3,11 +3,9 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 export ODB=${ODB:-build/flow/4_cts.odb}
-good_odb=$ODB
-work=$(mktemp -d)
-trap 'rm -rf "$work"' EXIT
+source scripts/defects.sh
 
-clock_report() {
+check() {
   REPORT=$work/report.rpt openroad -no_init -no_splash -exit scripts/clock_report.tcl </dev/null >"$1" 2>&1
 }
 
@@ -50,51 +48,11 @@ switch $::env(DEFECT) {
 write_db $::env(BAD_ODB)
 EOT
 
-echo "clock report on $good_odb"
-clock_report "$work/good.txt"
-grep -E '^(PASS|FAIL) ' "$work/good.txt"
+notes='^(moved|disconnected)'
+database "clock report"
 
-# Each defect must fail its check on the bad copy, and that check must pass on the database itself, or the defect
-# shows nothing.
-failed=0
-while IFS=: read -r defect check; do
-  if [ "$check" != "cannot be computed" ] && ! grep -q "^PASS $check:" "$work/good.txt"; then
-    echo "bad: check '$check' does not pass on $good_odb, so defect $defect proves nothing"
-    failed=1
-    continue
-  fi
-  if ! GOOD_ODB=$good_odb DEFECT=$defect BAD_ODB=$work/bad.odb \
-      openroad -no_init -no_splash -exit "$work/defect.tcl" </dev/null >"$work/$defect.log" 2>&1; then
-    echo "bad: cannot make defect $defect"
-    tail -5 "$work/$defect.log"
-    failed=1
-    continue
-  fi
-  grep -E '^(moved|disconnected)' "$work/$defect.log"
-  ODB=$work/bad.odb clock_report "$work/$defect.txt"
-  status=$?
-  line=$(grep -F "$check" "$work/$defect.txt" | grep -E '^(PASS|FAIL) ' | head -1)
-  echo "defect $defect: $line"
-  if [ "$status" -eq 0 ] || [[ $line != FAIL* ]]; then
-    echo "bad: defect $defect is not caught"
-    failed=1
-  fi
-  rm -f "$work/bad.odb"
-done <<'EOT'
-far_leaf:evt/pix registers from the mean clk_core arrival, slow
-no_fabric_clock:cannot be computed
-EOT
-
-ODB=$work/missing.odb clock_report "$work/missing.txt"
-status=$?
-echo "defect missing: $(grep '^FAIL' "$work/missing.txt" | head -1)"
-if [ "$status" -eq 0 ]; then
-  echo "bad: a missing database is not caught"
-  failed=1
-fi
-
-if [ "$failed" -ne 0 ]; then
-  echo "bad inputs: some defect was not caught"
-  exit 1
-fi
-echo "bad inputs: every defect caught"
+defect far_leaf 'evt/pix registers from the mean clk_core arrival, slow'
+# A working database prints no such line, so nothing is asked of it first.
+defect no_fabric_clock 'clock report: cannot be computed' ''
+missing
+verdict
