@@ -41,7 +41,4 @@ for {set round 0} {$round < 40} {incr round} {
   incr swapped $count
 }
 puts "eco: $swapped cells swapped to SLVT"
-
-set stage 5_3_eco
-source flow/report.tcl
 write_db $flow_dir/5_3_eco.odb

@@ -7,17 +7,14 @@ read_constraints constraints/verden_sra.func.sdc
 set block [ord::get_db_block]
 set_wire_models
 
-# views
-# They are written before extraction, which drops the router's patches from the database.
 write_db $flow_dir/6_final.odb
 write_def $flow_dir/6_final.def
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $flow_dir/6_final.v
 
-# parasitics from the routed wires
-# The platform's extraction rules have one process corner, used for both timing corners.
-define_process_corner -ext_model_index 0 rc
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $flow_dir/6_final.spef
+# parasitics
+# The ECO stage swaps cells for twins of the same outline and pins and changes no wire, so the routed design's
+# extraction stands.
+file copy -force $flow_dir/5_route.spef $flow_dir/6_final.spef
 foreach corner $corners {
   read_spef -corner $corner $flow_dir/6_final.spef
 }
