@@ -194,10 +194,11 @@ final-rules: $(FLOW_DIR)/6_final.odb
 	$(RULE_INPUTS) ODB=$< $(OPENROAD) scripts/check_rules.tcl 2>&1 | tee $(FLOW_DIR)/logs/check_rules_final.log
 
 # the whole sign-off, from a clean checkout to GDS, with the project's own checks beside it; outside CI
-# Every step runs even when an earlier one fails, and the target fails if any did.
+# Every step runs even when an earlier one fails, and the target fails if any did. SIGNOFF_ARGS passes options
+# to the command, such as --record or -j.
 signoff: $(FLOW_DIR)/6_final.gds
 	status=0; \
-	signoff run signoff/verden_sra.toml || status=1; \
+	signoff run signoff/verden_sra.toml $(SIGNOFF_ARGS) || status=1; \
 	for check in final-rules scan-shift reset-sim clock-report cell-share; do \
 	  $(MAKE) $$check || status=1; \
 	done; \
