@@ -512,23 +512,6 @@ foreach {group clock patterns} {evt clk_core evt_* pix clk_core pix_* ahb clk_fa
   }
 }
 
-global_connect
-estimate_parasitics -placement
-
-repair_clock_nets
-detailed_placement
-
-# setup and hold repair
-# The hold margin covers the difference between the placement estimate and the extracted wires.
-estimate_parasitics -placement
-repair_design -slew_margin 10
-repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 15
-detailed_placement
-check_placement -verbose
-
-write_db $flow_dir/4_cts.odb
-
-estimate_parasitics -placement
-set stage 4_cts
-source flow/report.tcl
+# The tree is saved here and repaired in a session of its own. Nets estimated one by one above and then destroyed
+# left stale pins behind that stopped repair_design in this session (ORD-2018).
+write_db $flow_dir/4_1_tree.odb
