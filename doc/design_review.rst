@@ -81,9 +81,10 @@ Verden-SRA interface specification. A bench run is named test=NAME.
      - The ``evt`` and ``pix`` registers sit about 125 um either side of the clock pin, so a tree within 80 ps can
        still put them more than 45 ps from the mean arrival.
      - medium
-     - Port registers are to be placed on balanced leaves of their own, which the clock-tree stage does not do yet.
-       The strip macros' own tree and the clock gates hung by arrival keep every register within the window without
-       them. Their spread is measured at each corner.
+     - Port registers are to be placed on balanced leaves of their own. A clock-tree script that builds them ran in
+       run 28 (evt and pix registers 11.5 ps from the mean after routing, ahb registers kept on the clk_fabric tree),
+       but that run failed slew and skew on nets that the leaves did not change, and the script was taken back. The
+       flow of run 27 keeps every register within the window without them. Their spread is measured at each corner.
      - clock script, sign-off clocks check (run 27: 35.2 ps against 45.45 ps)
    * - S1
      - An event of the closed strip still waiting on a bank conflict in another lane missed the strip, because the

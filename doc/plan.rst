@@ -516,8 +516,9 @@ each, fed from one level above their nearest leaf.
 The tree builder balances the registers behind a clock gate coarsely, so each gate whose registers come more than 5
 ps from the median on average is hung on a nearby net of the register tree that brings them closer. The registers on
 the ``evt_*``, ``pix_*`` and ``ahb_*`` paths are meant to go on balanced leaves of their own, because they sit at the
-die edges, about 125 um either side of the clock pin. The clock-tree stage does not build those leaves. The clock
-script measures their spread, which is within the limit without them.
+die edges, about 125 um either side of the clock pin. The clock-tree stage does not build those leaves. A version
+that built them was tried in run 28 and taken back, and the clock script measures their spread, which is within the
+limit without them.
 
 ================================================================  ======  ============
 Target                                                            Limit   Corner
@@ -530,7 +531,9 @@ clk_core skew over registers and macro clock pins                 80 ps   slow
 
 The last two limits are 5% of the period of the clock. The top balances all 32 slices and the front end on one tree,
 so the port budgets in the interface specification count from the mean clock arrival. The project's clock script
-measures all four targets. The farthest clk_core sinks are the macro clock pins in the north-west channel, up to
+measures all four targets. Sign-off holds every register that a port reaches to the same window. In the functional
+mode ``scan_en`` reaches every scan flop, so there the window covers all clk_core registers and is set by the skew
+around the mean rather than by the port registers. The farthest clk_core sinks are the macro clock pins in the north-west channel, up to
 about 250 um of wire from the pin.
 
 Port margins follow from the budgets and the setup uncertainty.

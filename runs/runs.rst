@@ -40,6 +40,11 @@ Run  Date   Commit   Stage reached              Cells    Setup WNS  TNS       Ho
 26   12-21  b17edf8  global route               71,491   +18.4 ps   0         +10.0 ps  0         -    8,335     r026_frozen_routed
 26   12-21  b17edf8  route and sign-off         65,675   -0.1 ps    -0.1 ps   +3.0 ps   0         0    8,165     r026_frozen_routed
 27   12-21  5b68b3a  ECO and sign-off (PASS)    65,675   +18.1 ps   0         +3.0 ps   0         0    8,165     r027_eco_signoff
+28   12-21  469430c  placement (clean)          65,846   +7.3 ps    0         -         -         -    7,774     r028_port_leaves
+28   12-21  469430c  clock tree                 71,444   +27.6 ps   0         +14.8 ps  -         -    8,329     r028_port_leaves
+28   12-21  469430c  global route               72,153   +22.4 ps   0         +15.7 ps  0         -    8,384     r028_port_leaves
+28   12-21  469430c  route, ECO, sign-off       66,337   +14.7 ps   0         +5.3 ps   0         0    8,215     r028_port_leaves
+29   12-21  62a3845  ECO and sign-off (PASS)    65,675   +18.1 ps   0         +3.0 ps   0         0    8,165     r029_eco_rerun
 ===  =====  =======  =========================  =======  =========  ========  ========  ========  ===  ========  ======================
 
 Runs 3 to 6 used the TILE = 32 netlist of run 2, elaborated from RTL that still sized the tap table for 64 taps.
@@ -50,3 +55,6 @@ and count placed instances (taps, endcaps and port buffers included) from placem
 cells and area are the sign-off command's placed_cells and cell_area_um2, which leave out taps and fill. Run 25's
 tries were changes to flow/cts.tcl that were stopped, and its record gives them. Runs 26 and 27 ran in build folders
 of their own, and the sign-off command read them through a copy of signoff/verden_sra.toml whose files pointed there.
+Run 28 is one ``make signoff`` on a clean clone with an empty build folder. Its sign-off failed on slew and its clock
+script on skew, and its clock-tree and global-route scripts were taken back. Run 29 reran the ECO and final stages
+of the current scripts on run 26's routed database in run 27's build folder.
