@@ -91,6 +91,12 @@ bank 3 macros has 9.1 ps at the fast corner.
 The other own checks passed on this run: scan shift on 16 chains, the reset simulation in 3 phases, the floorplan,
 scan and slice rules, and an SLVT share of 13 cells. Each still failed on its broken input.
 
+A slew repair on the routed database was tried afterwards, outside the flow. It read run 28's routed design with
+its extracted wires, ran repair_design (one buffer added on net4320), legalized only the new cell, removed the wires
+of the nets on its pins and ran incremental global route and detailed route. The router ended with 0 violations
+after 62 minutes, because it passed over the whole design. Once extracted, the result had no slew violation,
+1.2 ps of setup before the ECO stage's swaps and 5.3 ps of hold. It leaves the skew as it was.
+
 Outcome
 =======
 
