@@ -533,8 +533,8 @@ The last two limits are 5% of the period of the clock. The top balances all 32 s
 so the port budgets in the interface specification count from the mean clock arrival. The project's clock script
 measures all four targets. Sign-off holds every register that a port reaches to the same window. In the functional
 mode ``scan_en`` reaches every scan flop, so there the window covers all clk_core registers and is set by the skew
-around the mean rather than by the port registers. The farthest clk_core sinks are the macro clock pins in the north-west channel, up to
-about 250 um of wire from the pin.
+around the mean rather than by the port registers. The farthest clk_core sinks are the macro clock pins in the
+north-west channel, up to about 250 um of wire from the pin.
 
 Port margins follow from the budgets and the setup uncertainty.
 
