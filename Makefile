@@ -71,8 +71,8 @@ $(FLOW_DIR)/place.stamp: $(FLOW_DIR)/2_floorplan.odb FORCE
 	  flow/report.tcl constraints/verden_sra.func.sdc constraints/verden_sra.common.sdc
 
 $(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/3_place.odb FORCE
-	scripts/stamp.sh $@ $< flow/setup.tcl flow/cts.tcl flow/report.tcl constraints/verden_sra.func.sdc \
-	  constraints/verden_sra.common.sdc
+	scripts/stamp.sh $@ $< flow/setup.tcl flow/cts.tcl flow/cts_repair.tcl flow/report.tcl \
+	  constraints/verden_sra.func.sdc constraints/verden_sra.common.sdc
 
 # synthesis
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/synth.stamp $(SLOW_LIBS)
@@ -87,9 +87,10 @@ $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/floorplan.stamp
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/place.stamp
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(FLOW_DIR)/logs/3_place.log
 
-# clock tree, setup and hold repair
+# clock tree, then setup and hold repair
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.stamp $(FAST_LIBS)
-	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_DIR)/logs/4_cts.log
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_DIR)/logs/4_1_tree.log
+	$(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(FLOW_DIR)/logs/4_cts.log
 
 # global route and repair
 $(FLOW_DIR)/grt.stamp: $(FLOW_DIR)/4_cts.odb FORCE

@@ -34,7 +34,6 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -repair_clock_nets
 
-
 # timing with the built tree
 # The constraints are read again so that the port budgets take their reference pins.
 set ::clock_tree_built 1
@@ -84,10 +83,12 @@ foreach inst $macros {
 
 # strip macros on a tree of their own
 # The eight strip macro pins lie at the top of the north band, where no branch of the register tree passes. A BUFx12
-# below the middle of the band drives a BUFx12 at mid-height in the channel of each bank pair, which clocks both
-# macros of the pair. A single trunk driving a BUFx8 at each pin spread the macros over 56 ps (run 20), and a third
-# level of buffers put them 18 ps after the median register, which took 2,200 more hold buffers at their inputs
-# (run 25).
+# below the band drives a BUFx12 in the channel of each bank pair, level with the pins, which clocks both macros of
+# the pair. A single trunk driving a BUFx8 at each pin spread the macros over 56 ps (run 20), and a third level of
+# buffers put them 18 ps after the median register, which took 2,200 more hold buffers at their inputs (run 25).
+# The pair buffers sit level with the pins because the router keeps a net that ends on sinks to the signal layers.
+# From mid-height the climb to the pins went on M3 for three pairs and on M5 for the fourth, which came 20 ps early
+# (run 28). The climb is now part of the trunk net, which is routed on the clock layers.
 set strip_y Inf
 set pair_x {}
 set pair_y {}
@@ -97,7 +98,7 @@ foreach inst $strip_macros {
   set strip_y [expr {min($strip_y, [$box yMin])}]
   regexp $strip_bank_pattern [plain_name $inst] -> bank
   dict lappend pair_x $bank [lindex [[$inst findITerm clk] getAvgXY] 1]
-  dict set pair_y $bank [expr {([$box yMin] + [$box yMax]) / 2}]
+  dict set pair_y $bank [expr {[lindex [[$inst findITerm clk] getAvgXY] 2] - [ord::microns_to_dbu 2.0]}]
   dict lappend pair_pins $bank [$inst findITerm clk]
 }
 if {[lsort [dict keys $pair_pins]] ne {0 1 2 3} || [lsort -unique [lmap {bank pins} $pair_pins {llength $pins}]] ne 2} {
@@ -285,7 +286,7 @@ foreach gate $clock_gates {
   }
 }
 
-# A move that left the registers further from the median is undone.
+# moves checked
 estimate_parasitics -placement
 set undone 0
 foreach {gate net before} $moved {
@@ -305,23 +306,237 @@ if {$undone} {
   estimate_parasitics -placement
 }
 
-global_connect
-estimate_parasitics -placement
+# port registers on leaves of their own
+# The evt and pix registers sit at opposite edges of the die, and the ahb registers at the south edge, where the
+# register tree's leaves can come far from the mean arrival that the port budgets count from. Each group is taken off
+# those leaves and split by location into clusters of at most 12 registers within 20 um. Each cluster gets a BUFx8 at
+# its centre, and a driver at the centre of the leaves feeds them all. The driver's size and the tree net that feeds
+# it, within 60 um, are chosen by trial to bring the group's farthest register closest to the mean over all sinks of
+# the clock. The leaves may also be fed from that net without the driver, where the tree has no net early enough for
+# two more levels. A group that ends further from the mean than before goes back to its old leaves.
+proc pin_arrival {term} {
+  get_property [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"] arrival_max_rise
+}
 
-repair_clock_nets
-detailed_placement
+proc port_registers {clock patterns} {
+  set inputs [get_ports -quiet -filter "direction == input" $patterns]
+  set outputs [get_ports -quiet -filter "direction == output" $patterns]
+  set pins {}
+  if {[llength $inputs]} {
+    set pins [get_fanout -from $inputs -endpoints_only -flat]
+  }
+  if {[llength $outputs]} {
+    lappend pins {*}[get_fanin -to $outputs -startpoints_only -flat]
+  }
+  set registers {}
+  foreach pin $pins {
+    if {[$pin is_top_level_port]} continue
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+    set net [[$inst findITerm CLK] getNet]
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    if {![regexp "^clknet_.*$clock" [$net getName]]} continue
+    dict set registers [$inst getName] $inst
+  }
+  dict values $registers
+}
 
-# setup and hold repair
-# The hold margin covers the difference between the placement estimate and the extracted wires.
-estimate_parasitics -placement
-repair_design -slew_margin 10
-repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 15
-detailed_placement
-check_placement -verbose
+proc centre {insts} {
+  set sum_x 0
+  set sum_y 0
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]
+}
 
-write_db $flow_dir/4_cts.odb
+proc split_cluster {registers size span} {
+  if {[llength $registers] == 1} {
+    return [list $registers]
+  }
+  set xs {}
+  set ys {}
+  foreach inst $registers {
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $registers] <= $size && $dx + $dy <= $span} {
+    return [list $registers]
+  }
+  set index [expr {$dx >= $dy ? 0 : 1}]
+  set sorted [lsort -integer -command [list apply {{index a b} {
+    expr {[lindex [$a getLocation] $index] - [lindex [$b getLocation] $index]}
+  }} $index] $registers]
+  set half [expr {([llength $sorted] + 1) / 2}]
+  concat [split_cluster [lrange $sorted 0 $half-1] $size $span] [split_cluster [lrange $sorted $half end] $size $span]
+}
 
-estimate_parasitics -placement
-set stage 4_cts
-source flow/report.tcl
+proc farthest {registers target} {
+  set worst 0.0
+  foreach inst $registers {
+    set worst [expr {max($worst, abs([pin_arrival [$inst findITerm CLK]] - $target))}]
+  }
+  return $worst
+}
+
+proc connect_leaves {leaves net} {
+  foreach leaf $leaves {
+    set input [$leaf findITerm A]
+    $input disconnect
+    $input connect $net
+  }
+}
+
+# Only the nets that a trial changes are estimated again.
+proc estimate_nets {nets} {
+  foreach net $nets {
+    est::estimate_parasitic_net [get_nets [$net getName]]
+  }
+}
+
+set leaf_master [$db findMaster BUFx8_ASAP7_75t_L]
+set driver_masters [lmap size {8 12} {$db findMaster BUFx${size}_ASAP7_75t_L}]
+set feed_reach [ord::microns_to_dbu 60.0]
+set leaf_span [ord::microns_to_dbu 20.0]
+set leaf_count 0
+foreach {group clock patterns} {evt clk_core evt_* pix clk_core pix_* ahb clk_fabric ahb_*} {
+  set registers [port_registers $clock $patterns]
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  set target [expr {$sum / $count}]
+  set before [farthest $registers $target]
+
+  set old_nets {}
+  foreach inst $registers {
+    set clock_pin [$inst findITerm CLK]
+    lappend old_nets $clock_pin [$clock_pin getNet]
+  }
+
+  # candidate feeds
+  # A trial times the clock network again, which takes seconds, so only the four nets whose arrival suits each way
+  # best are tried. The delay of one level is taken from the group's present leaves.
+  set level 0.0
+  foreach inst $registers {
+    set clock_pin [$inst findITerm CLK]
+    set leaf_input [[net_driver [$clock_pin getNet]] findITerm A]
+    set level [expr {$level + [pin_arrival $clock_pin] - [pin_arrival $leaf_input]}]
+  }
+  set level [expr {$level / [llength $registers]}]
+  lassign [centre $registers] centre_x centre_y
+  set direct {}
+  set driven {}
+  foreach net [$block getNets] {
+    if {![regexp "^(clknet|delaynet)_.*$clock" [$net getName]] || [dict exists $taken $net]} continue
+    set source [net_driver $net]
+    if {$source eq "" || ![string match BUF* [[$source getMaster] getName]]} continue
+    lassign [$source getLocation] x y
+    if {abs($x - $centre_x) + abs($y - $centre_y) > $feed_reach} continue
+    set arrival [pin_arrival [$source findITerm Y]]
+    lappend direct [list $net [expr {abs($arrival + $level - $target)}]]
+    lappend driven [list $net [expr {abs($arrival + 2 * $level - $target)}]]
+  }
+  set direct [lmap entry [lrange [lsort -real -index 1 $direct] 0 3] {lindex $entry 0}]
+  set driven [lmap entry [lrange [lsort -real -index 1 $driven] 0 3] {lindex $entry 0}]
+  if {![llength $direct]} {
+    error "cts: no $clock tree net within reach of the $group port registers"
+  }
+
+  # leaves and their driver
+  set driver [place_clock_buffer port_clock_driver_$group [lindex $driver_masters end] $centre_x $centre_y]
+  set driver_net [[$driver findITerm Y] getNet]
+  set leaves {}
+  foreach cluster [split_cluster $registers 12 $leaf_span] {
+    set leaf [place_clock_buffer port_clock_leaf$leaf_count $leaf_master {*}[centre $cluster]]
+    incr leaf_count
+    [$leaf findITerm A] connect $driver_net
+    foreach inst $cluster {
+      set clock_pin [$inst findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect [[$leaf findITerm Y] getNet]
+    }
+    lappend leaves $leaf
+  }
+
+  # feed by trial, through the driver or straight to the leaves
+  set input [$driver findITerm A]
+  set leaf_nets [lmap leaf $leaves {[$leaf findITerm Y] getNet}]
+  set best {}
+  set best_error Inf
+  foreach net $driven {
+    $input connect $net
+    foreach master $driver_masters {
+      $driver swapMaster $master
+      estimate_nets [concat $net $driver_net $leaf_nets]
+      set error [farthest $registers $target]
+      if {$error < $best_error} {
+        set best [list $net $master]
+        set best_error $error
+      }
+    }
+    $input disconnect
+    estimate_nets [list $net]
+  }
+  foreach net $direct {
+    connect_leaves $leaves $net
+    estimate_nets [concat $net $leaf_nets]
+    set error [farthest $registers $target]
+    if {$error < $best_error} {
+      set best [list $net ""]
+      set best_error $error
+    }
+    connect_leaves $leaves $driver_net
+    estimate_nets [list $net]
+  }
+  lassign $best feed master
+  if {$master eq ""} {
+    connect_leaves $leaves $feed
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $driver_net
+    set driver ""
+  } else {
+    $driver swapMaster $master
+    $input connect $feed
+  }
+  estimate_parasitics -placement
+
+  set after [farthest $registers $target]
+  if {$after < $before} {
+    foreach net [lsort -unique [dict values $old_nets]] {
+      if {[llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy [net_driver $net]
+        odb::dbNet_destroy $net
+      }
+    }
+    estimate_parasitics -placement
+    puts [format "cts: %d %s registers on %d leaves fed from %s%s, farthest from the mean %.1f ps (%.1f ps before)" \
+      [llength $registers] $group [llength $leaves] [$feed getName] [expr {$driver eq "" ? "" : " through a [$master getName]"}] \
+      $after $before]
+  } else {
+    foreach {clock_pin net} $old_nets {
+      $clock_pin disconnect
+      $clock_pin connect $net
+    }
+    foreach inst [concat $leaves $driver] {
+      set net [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+    estimate_parasitics -placement
+    puts [format "cts: %s registers left on the register tree, farthest from the mean %.1f ps (%.1f ps on leaves)" \
+      $group $before $after]
+  }
+}
+
+# The tree is saved here and repaired in a session of its own. Nets estimated one by one above and then destroyed
+# left stale pins behind that stopped repair_design in this session (ORD-2018).
+write_db $flow_dir/4_1_tree.odb

@@ -22,9 +22,11 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
+# Hold came out 7 ps under its global-route figure once the wires were extracted (run 27), so a margin of 16 ps
+# leaves the block about 9 ps, which a top that times it flat may take some of.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 16
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
