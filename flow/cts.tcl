@@ -83,12 +83,14 @@ foreach inst $macros {
 
 # strip macros on a tree of their own
 # The eight strip macro pins lie at the top of the north band, where no branch of the register tree passes. A BUFx12
-# below the band drives a BUFx12 in the channel of each bank pair, level with the pins, which clocks both macros of
-# the pair. A single trunk driving a BUFx8 at each pin spread the macros over 56 ps (run 20), and a third level of
-# buffers put them 18 ps after the median register, which took 2,200 more hold buffers at their inputs (run 25).
+# trunk below the middle of the band drives a BUFx12 below each half, and each of those drives a BUFx12 in the channel
+# of two bank pairs, level with the pins, which clocks both macros of the pair. A single trunk driving a BUFx8 at each
+# pin spread the macros over 56 ps (run 20), and a third level of buffers put them 18 ps after the median register,
+# which took 2,200 more hold buffers at their inputs (run 25).
 # The pair buffers sit level with the pins because the router keeps a net that ends on sinks to the signal layers.
 # From mid-height the climb to the pins went on M3 for three pairs and on M5 for the fourth, which came 20 ps early
-# (run 28). The climb is now part of the trunk net, which is routed on the clock layers.
+# (run 28). The climb is now on nets that are routed on the clock layers. A trunk that reached all four pair buffers
+# at that height was long enough for the clock-net repair to buffer its west side, which put those pairs 50 ps late.
 set strip_y Inf
 set pair_x {}
 set pair_y {}
@@ -131,8 +133,14 @@ foreach bank {0 1 2 3} {
 set channels [dict values $channel_x]
 set trunk_x [expr {round(([tcl::mathfunc::min {*}$channels] + [tcl::mathfunc::max {*}$channels]) / 2.0)}]
 set trunk [place_clock_buffer strip_macro_clock_trunk $strip_master $trunk_x $trunk_y]
-dict for {bank pair_buffer} $pair_buffers {
-  [$pair_buffer findITerm A] connect [[$trunk findITerm Y] getNet]
+set banks [lmap entry [lsort -real -index 1 [lmap {bank x} $channel_x {list $bank $x}]] {lindex $entry 0}]
+foreach side {west east} pair [list [lrange $banks 0 1] [lrange $banks 2 3]] {
+  set branch_x [expr {([dict get $channel_x [lindex $pair 0]] + [dict get $channel_x [lindex $pair 1]]) / 2.0}]
+  set branch [place_clock_buffer strip_macro_clock_$side $strip_master $branch_x $trunk_y]
+  [$branch findITerm A] connect [[$trunk findITerm Y] getNet]
+  foreach bank $pair {
+    [[dict get $pair_buffers $bank] findITerm A] connect [[$branch findITerm Y] getNet]
+  }
 }
 
 proc net_driver {net} {
@@ -385,6 +393,14 @@ proc farthest {registers target} {
   return $worst
 }
 
+proc mean_arrival {registers} {
+  set sum 0.0
+  foreach inst $registers {
+    set sum [expr {$sum + [pin_arrival [$inst findITerm CLK]]}]
+  }
+  expr {$sum / [llength $registers]}
+}
+
 proc connect_leaves {leaves net} {
   foreach leaf $leaves {
     set input [$leaf findITerm A]
@@ -422,37 +438,8 @@ foreach {group clock patterns} {evt clk_core evt_* pix clk_core pix_* ahb clk_fa
     lappend old_nets $clock_pin [$clock_pin getNet]
   }
 
-  # candidate feeds
-  # A trial times the clock network again, which takes seconds, so only the four nets whose arrival suits each way
-  # best are tried. The delay of one level is taken from the group's present leaves.
-  set level 0.0
-  foreach inst $registers {
-    set clock_pin [$inst findITerm CLK]
-    set leaf_input [[net_driver [$clock_pin getNet]] findITerm A]
-    set level [expr {$level + [pin_arrival $clock_pin] - [pin_arrival $leaf_input]}]
-  }
-  set level [expr {$level / [llength $registers]}]
-  lassign [centre $registers] centre_x centre_y
-  set direct {}
-  set driven {}
-  foreach net [$block getNets] {
-    if {![regexp "^(clknet|delaynet)_.*$clock" [$net getName]] || [dict exists $taken $net]} continue
-    set source [net_driver $net]
-    if {$source eq "" || ![string match BUF* [[$source getMaster] getName]]} continue
-    lassign [$source getLocation] x y
-    if {abs($x - $centre_x) + abs($y - $centre_y) > $feed_reach} continue
-    set arrival [pin_arrival [$source findITerm Y]]
-    lappend direct [list $net [expr {abs($arrival + $level - $target)}]]
-    lappend driven [list $net [expr {abs($arrival + 2 * $level - $target)}]]
-  }
-  set direct [lmap entry [lrange [lsort -real -index 1 $direct] 0 3] {lindex $entry 0}]
-  set driven [lmap entry [lrange [lsort -real -index 1 $driven] 0 3] {lindex $entry 0}]
-  if {![llength $direct]} {
-    error "cts: no $clock tree net within reach of the $group port registers"
-  }
-
   # leaves and their driver
-  set driver [place_clock_buffer port_clock_driver_$group [lindex $driver_masters end] $centre_x $centre_y]
+  set driver [place_clock_buffer port_clock_driver_$group [lindex $driver_masters end] {*}[centre $registers]]
   set driver_net [[$driver findITerm Y] getNet]
   set leaves {}
   foreach cluster [split_cluster $registers 12 $leaf_span] {
@@ -466,10 +453,62 @@ foreach {group clock patterns} {evt clk_core evt_* pix clk_core pix_* ahb clk_fa
     }
     lappend leaves $leaf
   }
-
-  # feed by trial, through the driver or straight to the leaves
   set input [$driver findITerm A]
   set leaf_nets [lmap leaf $leaves {[$leaf findITerm Y] getNet}]
+
+  # candidate feeds
+  # A trial times the clock network again, which takes seconds, so only the six nets whose arrival suits each way
+  # best are tried. A net's arrival is taken at its load nearest to the driver, since an upper net's wire to the group
+  # can be long. The delay from there to the registers, through the driver and straight to the leaves, is taken from
+  # one trial each on the nearest net.
+  lassign [$driver getLocation] driver_x driver_y
+  set candidates {}
+  foreach net [$block getNets] {
+    if {![regexp "^(clknet|delaynet)_.*$clock" [$net getName]] || [dict exists $taken $net]} continue
+    set source [net_driver $net]
+    if {$source eq "" || ![string match BUF* [[$source getMaster] getName]]} continue
+    lassign [$source getLocation] x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance > $feed_reach} continue
+    set tap ""
+    set tap_distance Inf
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} continue
+      lassign [[$term getInst] getLocation] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) < $tap_distance} {
+        set tap $term
+        set tap_distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      }
+    }
+    if {$tap eq ""} continue
+    lappend candidates [list $net [pin_arrival $tap] $distance]
+  }
+  if {![llength $candidates]} {
+    error "cts: no $clock tree net within reach of the $group port registers"
+  }
+  lassign [lindex [lsort -integer -index 2 $candidates] 0] nearest nearest_arrival
+  $input connect $nearest
+  estimate_nets [concat $nearest $driver_net $leaf_nets]
+  set through_driver [expr {[mean_arrival $registers] - $nearest_arrival}]
+  $input disconnect
+  connect_leaves $leaves $nearest
+  estimate_nets [concat $nearest $leaf_nets]
+  set through_leaves [expr {[mean_arrival $registers] - $nearest_arrival}]
+  connect_leaves $leaves $driver_net
+  estimate_nets [list $nearest $driver_net]
+  set direct {}
+  set driven {}
+  foreach entry $candidates {
+    lassign $entry net arrival
+    lappend direct [list $net [expr {abs($arrival + $through_leaves - $target)}]]
+    lappend driven [list $net [expr {abs($arrival + $through_driver - $target)}]]
+  }
+  set direct [lmap entry [lrange [lsort -real -index 1 $direct] 0 5] {lindex $entry 0}]
+  set driven [lmap entry [lrange [lsort -real -index 1 $driven] 0 5] {lindex $entry 0}]
+  puts [format "cts: %s, %d feeds within reach, %.1f ps through a driver and %.1f ps through the leaves alone" \
+    $group [llength $candidates] $through_driver $through_leaves]
+
+  # feed by trial, through the driver or straight to the leaves
   set best {}
   set best_error Inf
   foreach net $driven {
