@@ -76,16 +76,16 @@ Verden-SRA interface specification. A bench run is named test=NAME.
      - medium
      - The drop is computed with sources at 16 um bump pads about 50 um apart per rail, and the integration notes
        state the pad size and pitch. The M8/M9 mesh carries each net every 10.8 um.
-     - sign-off ir check (run 27: 0.90% and 1.88%)
+     - sign-off ir check (run 31: 0.90% and 1.82%)
    * - R10
      - The ``evt`` and ``pix`` registers sit about 125 um either side of the clock pin, so a tree within 80 ps can
        still put them more than 45 ps from the mean arrival.
      - medium
-     - Port registers are to be placed on balanced leaves of their own. A clock-tree script that builds them ran in
-       run 28 (evt and pix registers 11.5 ps from the mean after routing, ahb registers kept on the clk_fabric tree),
-       but that run failed slew and skew on nets that the leaves did not change, and the script was taken back. The
-       flow of run 27 keeps every register within the window without them. Their spread is measured at each corner.
-     - clock script, sign-off clocks check (run 27: 35.2 ps against 45.45 ps)
+     - The ``evt`` and ``pix`` registers are on balanced leaves of their own, fed from the tree net that brings the
+       farthest of them closest to the mean. The ``ahb`` registers stay on the clk_fabric tree, which holds them
+       within 2.1 ps. The clock script measures the spread at each corner.
+     - clock script (run 31: 15.5 ps at the slow corner, 10.4 ps at the fast), sign-off clocks check (run 31: every
+       clk_core register within 36.5 ps against 45.45 ps)
    * - S1
      - An event of the closed strip still waiting on a bank conflict in another lane missed the strip, because the
        hand-over waited only for the marker to leave the write stage.

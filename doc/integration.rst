@@ -3,9 +3,9 @@ Verden-SRA integration notes
 ============================
 
 ``verden_sra`` is handed to the top level as a hard block. This document gives what the top needs to place, clock,
-power and time it. The behaviour at the ports is in the Verden-SRA interface specification, and the internal design
-in the Verden-SRA block specification. The block gives SIGNOFF PASS in run 27, and every figure below names the run
-that gave it.
+power and time it. The behaviour at the ports is in the Verden-SRA interface specification, and the internal design in
+the Verden-SRA block specification. The block gives SIGNOFF PASS in run 31, built by one ``make signoff`` from a clean
+checkout, and every figure below names the run that gave it.
 
 
 Views
@@ -43,22 +43,23 @@ Clock
 
 ``clk_core`` enters at the middle of the south edge. The port budgets count from the mean clk_core arrival at the
 registers, so the top balances the block against the front end and the fraction accumulator at that point. On the
-routed database of run 27 sign-off measures a mean arrival of 285.9 ps at the slow corner, 213.0 ps at the typical and
-171.4 ps at the fast, and puts every register within 35.2 ps of that mean at the slow corner. The insertion-delay
-report (runs/r027_clock_report.txt, written by ``make clock-report``) gives the latest sink at 337.0 ps and a skew of
-70.8 ps at the slow corner, against the 350 ps and 80 ps that the specification allows.
+routed database of run 31 sign-off measures a mean arrival of 287.4 ps at the slow corner, 214.0 ps at the typical and
+172.2 ps at the fast, and puts every register within 36.5 ps of that mean at the slow corner. The insertion-delay
+report (runs/r031_clock_report.txt, written by ``make clock-report``) gives the latest sink at 331.9 ps and a skew of
+62.3 ps at the slow corner, against the 350 ps and 80 ps that the specification allows. The ``evt_*`` and ``pix_*``
+registers are on leaves of their own and come within 15.5 ps of the mean at the slow corner.
 
-``clk_fabric`` is the AHB-Lite HCLK and is asynchronous to ``clk_core``. Its mean arrival is 72.0 ps at the slow
+``clk_fabric`` is the AHB-Lite HCLK and is asynchronous to ``clk_core``. Its mean arrival is 71.6 ps at the slow
 corner.
 
 
 Timing
 ======
 
-The views of run 27 carry 18.1 ps of setup slack inside the block at the slow corner and 3.0 ps of hold at the fast
-corner, the latter on a scan path from ``pix_data[9]`` into the row pass. A top that times the block flat may find
-hold a few ps worse than the block alone, so that path is the first to check there. Thirteen cells on one row-pass
-path are SLVT, swapped in by the ECO stage, and the GDS carries their SLVT layouts.
+The views of run 31 carry 16.7 ps of setup slack inside the block at the slow corner and 5.6 ps of hold at the fast
+corner, the latter on a scan path into the row pass's shadow tap registers. A top that times the block flat may find
+hold a few ps worse than the block alone, so that path is the first to check there. Twenty-seven cells on two row-pass
+paths are SLVT, swapped in by the ECO stage, and the GDS carries their SLVT layouts.
 
 Power
 =====
@@ -67,8 +68,8 @@ The block's supply pins are the VDD and VSS straps on M9, 1.6 um wide, every 10.
 feeds each rail at bump sites on every fourth M9 strap of the rail (43.2 um apart) in rows 50 um apart, with the rows
 of VDD and VSS 25 um apart, 18 sites for VDD and 15 for VSS. Each bump is taken as a 16 um pad on the strap of its
 rail, fed at five points along 16 um of it. The top must place bumps of that size at that pitch or closer, or repeat
-the analysis. At 73.0 mW (run 27, the sustained workload at 909 ps, with 2.0 mW for each 256x128 macro and 1.5 mW
-for each 64x256 macro on top of their Liberty power) the static drop is 0.90% on VDD and 1.88% on VSS, within the 3%
+the analysis. At 73.1 mW (run 31, the sustained workload at 909 ps, with 2.0 mW for each 256x128 macro and 1.5 mW
+for each 64x256 macro on top of their Liberty power) the static drop is 0.90% on VDD and 1.82% on VSS, within the 3%
 that the specification gives the block. The drop of the top's own grid adds to it.
 
 Test

@@ -506,19 +506,24 @@ Clock tree
 The clk_core tree is built with LVT buffers on the upper signal layers. The register tree is built first, and the
 macro clock pins (which face the channels) are then hung on it.
 
-The eight strip macro pins lie at the top of the north band, where no branch of the register tree passes, so they
-have a tree of their own. A BUFx12 below the middle of the band drives a BUFx12 at mid-height in the channel of each
-bank pair, which clocks both macros of the pair. The trunk is fed from the ``clk_core`` pin through a chain of BUFx4,
-the first at the pin, as many as bring the strip macros closest to 10 ps before the median register. The macros are
-kept ahead of the registers because their inputs need about 50 ps of hold. The two transpose macros have a BUFx8
-each, fed from one level above their nearest leaf.
+The eight strip macro pins lie at the top of the north band, where no branch of the register tree passes, so they have
+a tree of their own. A BUFx12 trunk below the middle of the band drives a BUFx12 below each half of it, and each of
+those drives a BUFx12 in the channel of two bank pairs, level with the macro pins, which clocks both macros of the
+pair. The router keeps a clock net that ends on sinks to the signal layers and the nets above it to the clock layers
+(M4 to M7), so the climb to the top of the band is on the upper nets, and each pair's own net is a short run across
+its channel. The trunk is fed from the ``clk_core`` pin through a chain of BUFx4, the first at the pin, as many as
+bring the strip macros closest to 10 ps before the median register. The macros are kept ahead of the registers because
+their inputs need about 50 ps of hold. The two transpose macros have a BUFx8 each, fed from one level above their
+nearest leaf.
 
-The tree builder balances the registers behind a clock gate coarsely, so each gate whose registers come more than 5
-ps from the median on average is hung on a nearby net of the register tree that brings them closer. The registers on
-the ``evt_*``, ``pix_*`` and ``ahb_*`` paths are meant to go on balanced leaves of their own, because they sit at the
-die edges, about 125 um either side of the clock pin. The clock-tree stage does not build those leaves. A version
-that built them was tried in run 28 and taken back, and the clock script measures their spread, which is within the
-limit without them.
+The tree builder balances the registers behind a clock gate coarsely, so each gate whose registers come more than 5 ps
+from the median on average is hung on a nearby net of the register tree that brings them closer. The registers on the
+``evt_*``, ``pix_*`` and ``ahb_*`` paths sit at the die edges, about 125 um either side of the clock pin, so each
+group goes on balanced leaves of its own. The group is split by location into clusters of at most 12 registers within
+20 um, each under a BUFx8. The leaves are fed from the register-tree net within 60 um that brings the farthest
+register of the group closest to the mean arrival, either directly or through one more buffer. A group that comes no
+closer on its own leaves stays on the register tree. The ``ahb_*`` registers do, because the clk_fabric tree already
+holds them within a few ps of its mean.
 
 ================================================================  ======  ============
 Target                                                            Limit   Corner
@@ -552,10 +557,11 @@ Timing closure
 
 Placement is timed at the slow corner alone. From the clock tree on, the fast corner is loaded too, and each stage
 repairs with a margin that covers the next estimate's error: 10 ps of setup and 15 ps of hold after the clock tree,
-5 ps and 10 ps after global route, where slews are also held 20% under the limit. After detailed routing the ECO
-stage times the design on its extracted wires and swaps LVT logic cells on the worst setup paths to their SLVT twins
-until 3 ps of setup are left. An SLVT cell has its twin's outline and pins, so the swap changes no placement or wire,
-and the SLVT share stays far under its 28% limit.
+5 ps and 16 ps after global route, where slews are also held 20% under the limit. Nets of more than 64 loads are split
+after the clock tree, because the global-route estimate of such a net's slew can fall a third short of the routed
+figure. After detailed routing the ECO stage times the design on its extracted wires and swaps LVT logic cells on the
+worst setup paths to their SLVT twins until 3 ps of setup are left. An SLVT cell has its twin's outline and pins, so
+the swap changes no placement or wire, and the SLVT share stays far under its 28% limit.
 
 Power grid
 ==========

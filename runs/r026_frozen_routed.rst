@@ -9,7 +9,7 @@ clock port through one BUFx4, clock gates hung by arrival, and a 20% slew margin
    cts: strip macro trunk fed from clk_core through 1 BUFx4, latest strip macro at 296.1 ps
    [INFO RSZ-0032] Inserted 4088 hold buffers.
 
-Global route had no overflow, with +18.4 ps of setup and +10.0 ps of hold. Detailed routing took 75 minutes on 12
+Global route had no overflow, with +5.3 ps of setup and +10.0 ps of hold. Detailed routing took 75 minutes on 12
 threads (27.7 GB at the peak), with 13,757, 1,561, 1,177, 34, 3, 3 and 0 violations after its iterations, and
 432,067 um of signal wire, 1,566 um of it on M7.
 

@@ -53,7 +53,7 @@ clock-tree script without a stop:
 Figure                 Run 27       Run 28
 =====================  ===========  ===========
 Hold buffers, CTS      4,088        4,108
-Setup, global route    +18.4 ps     +22.4 ps
+Setup, global route    +5.3 ps      +4.4 ps
 Hold, global route     +10.0 ps     +15.7 ps
 Hold buffers, GRT      60           681
 Router violations      0            0
@@ -64,6 +64,9 @@ Skew (clock script)    70.8 ps      92.3 ps
 evt/pix from the mean  15.7 ps      11.5 ps
 Sign-off               PASS         FAIL
 =====================  ===========  ===========
+
+The setup figures at global route were first read from the slow corner's hold line of the stage report (+18.4 and
++22.4 ps) and were corrected from its path reports after run 31.
 
 The sign-off command failed one check::
 

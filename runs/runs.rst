@@ -35,16 +35,21 @@ Run  Date   Commit   Stage reached              Cells    Setup WNS  TNS       Ho
 23   12-21  37baadd  synthesis, frozen RTL      60,057   -          -         -         -         -    7,114     r023_rtl_freeze
 24   12-21  b17edf8  IR, mesh on run 16 (copy)  -        -          -         -         -         -    -         r024_power_mesh
 25   12-21  b17edf8  clock tree, stopped        -        -          -         -         -         -    -         r025_strip_macro_tree
-26   12-21  b17edf8  placement                  65,846   +7.3 ps    0         -         -         -    7,774     r026_frozen_routed
-26   12-21  b17edf8  clock tree                 71,403   +27.6 ps   0         +14.8 ps  -         -    8,324     r026_frozen_routed
-26   12-21  b17edf8  global route               71,491   +18.4 ps   0         +10.0 ps  0         -    8,335     r026_frozen_routed
+26   12-21  b17edf8  placement                  65,846   +19.9 ps   0         -         -         -    7,774     r026_frozen_routed
+26   12-21  b17edf8  clock tree                 71,403   +16.4 ps   0         +14.8 ps  -         -    8,324     r026_frozen_routed
+26   12-21  b17edf8  global route               71,491   +5.3 ps    0         +10.0 ps  0         -    8,335     r026_frozen_routed
 26   12-21  b17edf8  route and sign-off         65,675   -0.1 ps    -0.1 ps   +3.0 ps   0         0    8,165     r026_frozen_routed
 27   12-21  5b68b3a  ECO and sign-off (PASS)    65,675   +18.1 ps   0         +3.0 ps   0         0    8,165     r027_eco_signoff
-28   12-21  469430c  placement (clean)          65,846   +7.3 ps    0         -         -         -    7,774     r028_port_leaves
-28   12-21  469430c  clock tree                 71,444   +27.6 ps   0         +14.8 ps  -         -    8,329     r028_port_leaves
-28   12-21  469430c  global route               72,153   +22.4 ps   0         +15.7 ps  0         -    8,384     r028_port_leaves
+28   12-21  469430c  placement (clean)          65,846   +19.9 ps   0         -         -         -    7,774     r028_port_leaves
+28   12-21  469430c  clock tree                 71,444   +16.4 ps   0         +14.8 ps  -         -    8,329     r028_port_leaves
+28   12-21  469430c  global route               72,153   +4.4 ps    0         +15.7 ps  0         -    8,384     r028_port_leaves
 28   12-21  469430c  route, ECO, sign-off       66,337   +14.7 ps   0         +5.3 ps   0         0    8,215     r028_port_leaves
 29   12-21  62a3845  ECO and sign-off (PASS)    65,675   +18.1 ps   0         +3.0 ps   0         0    8,165     r029_eco_rerun
+30   12-21  df6537c  global route, dropped      71,806   +4.8 ps    0         +15.7 ps  0         -    8,378     r030_clean_signoff
+31   12-21  1764a84  placement (clean)          65,846   +19.9 ps   0         -         -         -    7,774     r030_clean_signoff
+31   12-21  1764a84  clock tree                 71,201   -3.9 ps    -48.1 ps  +14.1 ps  -         -    8,323     r030_clean_signoff
+31   12-21  1764a84  global route               71,689   +2.4 ps    0         +15.7 ps  0         -    8,372     r030_clean_signoff
+31   12-21  1764a84  route, ECO, sign-off PASS  65,873   +16.7 ps   0         +5.6 ps   0         0    8,202     r030_clean_signoff
 ===  =====  =======  =========================  =======  =========  ========  ========  ========  ===  ========  ======================
 
 Runs 3 to 6 used the TILE = 32 netlist of run 2, elaborated from RTL that still sized the tap table for 64 taps.
@@ -57,4 +62,8 @@ tries were changes to flow/cts.tcl that were stopped, and its record gives them.
 of their own, and the sign-off command read them through a copy of signoff/verden_sra.toml whose files pointed there.
 Run 28 is one ``make signoff`` on a clean clone with an empty build folder. Its sign-off failed on slew and its clock
 script on skew, and its clock-tree and global-route scripts were taken back. Run 29 reran the ECO and final stages
-of the current scripts on run 26's routed database in run 27's build folder.
+of the current scripts on run 26's routed database in run 27's build folder. Run 30 ran the clock-tree and
+global-route stages of a first version of run 31's scripts from run 26's placement in a build folder of its own. Run
+31 is one ``make signoff`` on a clean clone with an empty build folder, and gave SIGNOFF PASS. The setup column of
+rows 26 and 28 gave the slow corner's hold slack at placement, clock tree and global route until run 31's record
+corrected it.
