@@ -23,21 +23,21 @@ Verden-SRA interface specification. A bench run is named test=NAME.
      - high
      - The marker flips the buffer bit at acceptance, each event carries the bit and the forward compare includes
        it, ``evt_ready`` stays low until the other buffer is free, and the hand-over waits for the lanes (S1).
-     - strip ownership model, test=markers
+     - strip ownership model, test=markers, fault r1_late_buffer_switch
    * - R2
      - Two events on one point accepted two cycles apart both read the old count in the old six-stage lane, so the
        point gained one count instead of two.
      - high
      - The lane reads at edge 1 and writes at edge 2 from unregistered read data, and an event whose read edge meets a
        write-back of its word takes the write data instead.
-     - scatter lane model, test=scatter
+     - scatter lane model, test=scatter, fault r2_missing_forward
    * - R3
      - Four events on different words of bank 0 accepted in cycles 0 to 3 had the fourth written 9 to 10 cycles after
        acceptance, with more events admitted behind it.
      - high
      - The short lane of R2 and an admission rule that limits the waits on each bank keep each write within 7
        cycles. The worst case is derived in the specification.
-     - scatter lane model, RTL assertion, test=scatter
+     - scatter lane model, RTL assertion, test=scatter, fault r3_no_admission_bound (caught by the assertion)
    * - R4
      - A tap write during the last strip of a frame reached the column pass's last tile of that frame, or only the
        column ring.
@@ -91,7 +91,7 @@ Verden-SRA interface specification. A bench run is named test=NAME.
        hand-over waited only for the marker to leave the write stage.
      - high
      - A closed buffer passes to the row reader only when no lane holds an event with its buffer bit.
-     - strip ownership model, test=markers
+     - strip ownership model, test=markers, fault s1_hand_over_before_lanes
    * - S2
      - A tap write after APPLY and before the reload let the reload take a half-written table.
      - medium
@@ -109,7 +109,7 @@ Verden-SRA interface specification. A bench run is named test=NAME.
      - high
      - The master table survives a core reset, ``evt_ready`` stays low until an APPLY write, and the first strip is a
        frame start, so both rings reload.
-     - test=core_reset
+     - test=core_reset, fault s4_ready_before_apply
    * - S5
      - The plan did not fix the direction of tap rotation, so a ring loaded the other way gives the mirrored
        transform.
