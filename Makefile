@@ -11,7 +11,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 export FLOW_DIR SYNTH_DIR RTL_FILES
 export TMPDIR := /tmp
 
-.PHONY: all synth floorplan place cts grt route eco final gds views clean FORCE ci test function rules early model picture scan-shift reset-sim clock-report cell-share final-rules signoff
+.PHONY: all synth floorplan place cts grt route eco final gds views views-commit clean FORCE ci test function rules early model picture scan-shift reset-sim clock-report cell-share liberty-check final-rules signoff
 
 all: place
 
@@ -108,7 +108,7 @@ $(FLOW_DIR)/route.stamp: $(FLOW_DIR)/5_1_grt.odb FORCE
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.stamp
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_route.log
 
-# ECO on the extracted wires of the routed design
+# setup and hold repair on the extracted wires of the routed design
 $(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/5_route.odb FORCE
 	scripts/stamp.sh $@ $< flow/setup.tcl flow/slvt.tcl flow/extract.tcl flow/eco.tcl flow/report.tcl \
 	  constraints/verden_sra.func.sdc constraints/verden_sra.common.sdc
@@ -118,12 +118,14 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/eco.stamp $(FAST_LIBS)
 	  tee $(FLOW_DIR)/logs/5_2_extract.log
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_3_eco.log
 
-# extraction and views
+# extraction of the repaired design
 $(FLOW_DIR)/final.stamp: $(FLOW_DIR)/5_3_eco.odb FORCE
-	scripts/stamp.sh $@ $< flow/setup.tcl flow/slvt.tcl flow/final.tcl flow/report.tcl \
+	scripts/stamp.sh $@ $< flow/setup.tcl flow/slvt.tcl flow/extract.tcl flow/final.tcl flow/report.tcl \
 	  constraints/verden_sra.func.sdc constraints/verden_sra.common.sdc
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/final.stamp
+	ODB=$(FLOW_DIR)/5_3_eco.odb SPEF=$(FLOW_DIR)/6_final.spef $(OPENROAD) flow/extract.tcl 2>&1 | \
+	  tee $(FLOW_DIR)/logs/6_1_extract.log
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_DIR)/logs/6_final.log
 
 # GDS, merged with the cell layouts by the platform's stream script
@@ -144,14 +146,27 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/klayout.lyt
 	  2>&1 | tee $(FLOW_DIR)/logs/6_gds.log
 
 # hand-off views: GDS, LEF abstract, Liberty at the slow and fast corners, netlist, SPEF and SDC
-views: $(FLOW_DIR)/views/verden_sra_slow.lib $(FLOW_DIR)/views/verden_sra_fast.lib
+# The slow session writes the views that do not depend on the corner as well.
+TEXT_VIEWS := $(addprefix $(FLOW_DIR)/views/verden_sra,.lef _slow.lib _fast.lib .sdc)
+SLOW_VIEWS := $(addprefix $(FLOW_DIR)/views/verden_sra,_slow.lib .lef .sdc .v .spef .gds)
+VIEWS := $(SLOW_VIEWS) $(FLOW_DIR)/views/verden_sra_fast.lib
+
+views: $(VIEWS)
 
 $(FLOW_DIR)/views.stamp: $(FLOW_DIR)/6_final.gds FORCE
 	scripts/stamp.sh $@ $< flow/setup.tcl flow/views.tcl constraints/verden_sra.func.sdc \
 	  constraints/verden_sra.common.sdc
 
-$(FLOW_DIR)/views/verden_sra_%.lib: $(FLOW_DIR)/views.stamp
-	CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW_DIR)/logs/views_$*.log
+$(SLOW_VIEWS) &: $(FLOW_DIR)/views.stamp
+	CORNER=slow $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW_DIR)/logs/views_slow.log
+
+$(FLOW_DIR)/views/verden_sra_fast.lib: $(FLOW_DIR)/views.stamp
+	CORNER=fast $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW_DIR)/logs/views_fast.log
+
+# committed copies of the text views, which sign-off compares with the ones just built
+views-commit: $(TEXT_VIEWS)
+	mkdir -p views
+	cp $^ views/
 
 # checks that CI runs
 # The function checks and the flow are independent, so 'make -j2 ci' runs them side by side.
@@ -190,17 +205,23 @@ cell-share: $(FLOW_DIR)/6_final.odb
 	ODB=$< $(OPENROAD) scripts/cell_share.tcl
 	ODB=$< scripts/cell_share_bad.sh
 
+# the timing models against the routed block they model, at each corner
+liberty-check: $(FLOW_DIR)/views/verden_sra_slow.lib $(FLOW_DIR)/views/verden_sra_fast.lib
+	scripts/liberty_check.sh
+	scripts/liberty_check.sh --bad
+
 # the floorplan, scan and slice rules again on the routed database
 final-rules: $(FLOW_DIR)/6_final.odb
 	$(RULE_INPUTS) ODB=$< $(OPENROAD) scripts/check_rules.tcl 2>&1 | tee $(FLOW_DIR)/logs/check_rules_final.log
+	$(RULE_INPUTS) ODB=$< ROUTED=1 scripts/check_rules_bad.sh 2>&1 | tee $(FLOW_DIR)/logs/check_rules_final_bad.log
 
 # the whole sign-off, from a clean checkout to GDS, with the project's own checks beside it; outside CI
 # Every step runs even when an earlier one fails, and the target fails if any did. SIGNOFF_ARGS passes options
 # to the command, such as --record or -j.
-signoff: $(FLOW_DIR)/6_final.gds
+signoff: $(FLOW_DIR)/6_final.gds $(VIEWS)
 	status=0; \
 	signoff run signoff/verden_sra.toml $(SIGNOFF_ARGS) || status=1; \
-	for check in final-rules scan-shift reset-sim clock-report cell-share; do \
+	for check in final-rules scan-shift reset-sim clock-report cell-share liberty-check; do \
 	  $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status

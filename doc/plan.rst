@@ -503,27 +503,53 @@ Pins on the west and east edges are on M4 and pins on the south edge on M5. The 
 Clock tree
 ==========
 
-The clk_core tree is built with LVT buffers on the upper signal layers. The register tree is built first, and the
-macro clock pins (which face the channels) are then hung on it.
+The clk_core tree is built with LVT buffers. The register tree is built first, and the macro clock pins (which face
+the channels) are then hung on it.
 
 The eight strip macro pins lie at the top of the north band, where no branch of the register tree passes, so they have
 a tree of their own. A BUFx12 trunk below the middle of the band drives a BUFx12 below each half of it, and each of
 those drives a BUFx12 in the channel of two bank pairs, level with the macro pins, which clocks both macros of the
-pair. The router keeps a clock net that ends on sinks to the signal layers and the nets above it to the clock layers
-(M4 to M7), so the climb to the top of the band is on the upper nets, and each pair's own net is a short run across
-its channel. The trunk is fed from the ``clk_core`` pin through a chain of BUFx4, the first at the pin, as many as
-bring the strip macros closest to 10 ps before the median register. The macros are kept ahead of the registers because
-their inputs need about 50 ps of hold. The two transpose macros have a BUFx8 each, fed from one level above their
-nearest leaf.
+pair. The climb to the top of the band is thus on nets above the leaves, which the routing rule below keeps on M4 to
+M7, and each pair's own net is a short run across its channel. The trunk is fed from the ``clk_core`` pin through a
+chain of BUFx4, the first at the pin, as many as bring the strip macros closest to 10 ps before the median register.
+The macros are kept ahead of the registers because their inputs need about 50 ps of hold. The two transpose macros
+have a BUFx8 each, fed from one level above their nearest leaf.
 
 The tree builder balances the registers behind a clock gate coarsely, so each gate whose registers come more than 5 ps
 from the median on average is hung on a nearby net of the register tree that brings them closer. The registers on the
-``evt_*``, ``pix_*`` and ``ahb_*`` paths sit at the die edges, about 125 um either side of the clock pin, so each
-group goes on balanced leaves of its own. The group is split by location into clusters of at most 12 registers within
-20 um, each under a BUFx8. The leaves are fed from the register-tree net within 60 um that brings the farthest
-register of the group closest to the mean arrival, either directly or through one more buffer. A group that comes no
-closer on its own leaves stays on the register tree. The ``ahb_*`` registers do, because the clk_fabric tree already
-holds them within a few ps of its mean.
+``evt_*``, ``pix_*`` and ``ahb_*`` paths sit at the die edges, about 125 um either side of the clock pin, and stay on
+the register tree. The tree alone held the ``evt_*`` and ``pix_*`` registers within 15.7 ps of the mean arrival (run
+27), and leaves of their own, balanced at the placement estimate, came to 15.5 ps once routed (run 31), against a
+limit of 45 ps.
+
+Clock routing
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 10 40
+
+   * - Nets
+     - Layers
+     - Rule
+   * - Above the leaves: port nets, trunks, strip-macro trunk and branches, tree levels, clock-gate inputs
+     - M4-M7
+     - twice the minimum spacing on every layer
+   * - Leaves: nets that reach a register or macro clock pin, the strip pair nets among them
+     - M2-M7
+     - default width and spacing
+
+The register and clock-gate clock pins are on M1 and the macro clock pins on M4. M2 and M3 carry the pin access of
+every cell and the highest demand, a quarter of their tracks at global route against a fifth on M4 and under a tenth
+on M5 and M7 (run 33), so the nets above the leaves start at M4. M6 and M7 alone were tried (run 33), but with M6 as
+their only horizontal layer the global router did not converge, since the M6 straps take part of the tracks every 5.4
+um. The spacing rule lowers the coupling of the upper nets, whose long runs carry most of the insertion delay, to the
+signal wires beside them. The width is left at the minimum, because the insertion delay stays inside its cap without
+it. The global router gives every net that reaches a register or macro clock pin the signal layers and has no
+narrower range for such nets, so the leaves take M2 to M7, and the spacing rule is kept off them to leave the dense
+lower layers their tracks. The floorplan rule script checks on the routed database that every net above the leaves
+carries the rule and lies on M4 to M7, apart from pin access within 2 um of its pins, and that every leaf lies on M2
+to M7.
 
 ================================================================  ======  ============
 Target                                                            Limit   Corner
@@ -557,11 +583,28 @@ Timing closure
 
 Placement is timed at the slow corner alone. From the clock tree on, the fast corner is loaded too, and each stage
 repairs with a margin that covers the next estimate's error: 10 ps of setup and 15 ps of hold after the clock tree,
-5 ps and 16 ps after global route, where slews are also held 20% under the limit. Nets of more than 64 loads are split
+5 ps and 24 ps after global route, where slews are also held 20% under the limit. Nets of more than 64 loads are split
 after the clock tree, because the global-route estimate of such a net's slew can fall a third short of the routed
-figure. After detailed routing the ECO stage times the design on its extracted wires and swaps LVT logic cells on the
-worst setup paths to their SLVT twins until 3 ps of setup are left. An SLVT cell has its twin's outline and pins, so
-the swap changes no placement or wire, and the SLVT share stays far under its 28% limit.
+figure.
+
+After detailed routing the ECO stage times the design on its extracted wires. It swaps LVT logic cells on the worst
+setup paths to their SLVT twins until 12 ps of setup are left. An SLVT cell has its twin's outline and pins, so the
+swap changes no placement or wire, and the SLVT share stays far under its 28% limit. It then inserts hold buffers at
+the endpoints with less than 12 ps of hold at the fast corner. Fill is removed, only the new buffers are legalized,
+the wires of the nets on them are removed, and the router routes those nets again with every other wire kept. The
+stage fails on any routing or antenna violation, and the final stage extracts the repaired design again.
+
+Block margins
+-------------
+
+A top that times Verden-SRA flat extracts the block's wires again beside its own, builds its own tree to the
+``clk_core`` pin and may add crosstalk, none of which this flow analyses. The block therefore keeps 10 ps of setup at
+the slow corner and 10 ps of hold at the fast corner on its own extracted design, on top of the uncertainties and
+derates of the constraints, which stay as specified. The figure is the size of the block's own change from a wire
+estimate to extraction: hold fell from +15.7 ps at global route to +5.6 ps once extracted in run 31, a change of the
+kind that a new extraction at the top brings. It is also more than the hold uncertainty of 8 ps and about 1% of the
+clk_core period. The ECO stage aims 2 ps above each margin, because its timing and sign-off's differ by up to 2 ps on
+hold paths. Sign-off holds both margins as goals on its setup and hold slack.
 
 Power grid
 ==========

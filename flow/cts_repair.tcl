@@ -25,6 +25,7 @@ repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement -verbose
 
+apply_clock_rule
 write_db $flow_dir/4_cts.odb
 
 estimate_parasitics -placement

@@ -5,6 +5,7 @@ read_db $flow_dir/5_route.odb
 set ::clock_tree_built 1
 read_constraints constraints/verden_sra.func.sdc
 set block [ord::get_db_block]
+set_dont_use $dont_use_cells
 
 # An SLVT cell has the outline and pins of its LVT twin, so a swap needs no placement or routing change.
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
@@ -16,16 +17,25 @@ foreach corner $corners {
 set stage 5_3_eco_start
 source flow/report.tcl
 
+# block margins
+# The block keeps 10 ps of setup at the slow corner and 10 ps of hold at the fast corner for what a top adds when it
+# times it. The stage aims 2 ps above them, because its own extraction and sign-off's differ by up to 2 ps on hold.
+set setup_margin 12.0
+set hold_margin 12.0
+
+proc worst_slack {delay} {
+  get_property [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0] slack
+}
+
 # swaps on the worst setup paths
 # Every LVT logic cell on the worst path is swapped to its SLVT twin, and the next worst path is taken, until setup
-# has 3 ps to spare. Registers are left as they are.
+# has its margin. Registers are left as they are.
 set db [ord::get_db]
-set margin 3.0
 set swapped 0
-for {set round 0} {$round < 40} {incr round} {
+for {set round 0} {$round < 60} {incr round} {
   set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
   set slack [get_property $path slack]
-  if {$slack >= $margin} break
+  if {$slack >= $setup_margin} break
   set count 0
   foreach point [get_property $path points] {
     set inst [sta::sta_to_db_inst [[get_property $point pin] instance]]
@@ -41,4 +51,118 @@ for {set round 0} {$round < 40} {incr round} {
   incr swapped $count
 }
 puts "eco: $swapped cells swapped to SLVT"
+
+# hold buffers on the routed design
+# Fill is taken out to make room, every existing cell is locked so that only the new buffers are legalized, and the
+# wires of every net on a new buffer are removed, since their old routes end on pins that have moved to another
+# net. The router then routes those nets alone and keeps every other wire.
+set hold [worst_slack min]
+puts [format "eco: worst hold %.1f ps, margin %.1f ps" $hold $hold_margin]
+if {$hold < $hold_margin} {
+  remove_fillers
+  set existing {}
+  foreach inst [$block getInsts] {
+    dict set existing [$inst getName] 1
+  }
+  global_route -start_incremental -allow_congestion
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+
+  set added {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $existing [$inst getName]]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+    } else {
+      lappend added $inst
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $existing [$inst getName]]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  set rerouted {}
+  set boxes {}
+  set clearance [ord::microns_to_dbu 0.2]
+  foreach inst $added {
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set rerouted [$net getName] $net
+    }
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+      [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+  }
+
+  # Wires of other nets that cross a new buffer on M1 to M3 would meet its pins, and the router keeps every
+  # routed net as it is in its first passes, so those nets are routed again as well.
+  set decoder [odb::new_dbWireDecoder]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [dict exists $rerouted [$net getName]]} continue
+    $decoder begin $wire
+    set low 0
+    set last {}
+    while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+      if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
+          $::odb::dbWireDecoder_TECH_VIA $::odb::dbWireDecoder_VIA]} {
+        set low [expr {[[$decoder getLayer] getRoutingLevel] <= 3}]
+        if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT]} {
+          set last {}
+        }
+        continue
+      }
+      if {$op != $::odb::dbWireDecoder_POINT && $op != $::odb::dbWireDecoder_POINT_EXT} continue
+      lassign [$decoder getPoint] x y
+      if {!$low} {
+        set last [list $x $y]
+        continue
+      }
+      if {![llength $last]} {
+        set last [list $x $y]
+      }
+      lassign $last last_x last_y
+      set last [list $x $y]
+      foreach box $boxes {
+        lassign $box left bottom right top
+        if {max($x, $last_x) >= $left && min($x, $last_x) <= $right && max($y, $last_y) >= $bottom &&
+            min($y, $last_y) <= $top} {
+          dict set rerouted [$net getName] $net
+          break
+        }
+      }
+      if {[dict exists $rerouted [$net getName]]} break
+    }
+  }
+  foreach net [dict values $rerouted] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  puts "eco: [llength $added] hold buffers, [dict size $rerouted] nets routed again"
+
+  # The router takes 12 threads, as in the routing stage, so that the run repeats.
+  set_thread_count 12
+  detailed_route \
+    -droute_end_iter 64 \
+    -output_drc $flow_dir/reports/5_3_eco_drc.rpt \
+    -verbose 1
+  if {[file size $flow_dir/reports/5_3_eco_drc.rpt] > 0} {
+    error "eco: routing violations after the hold buffers, in reports/5_3_eco_drc.rpt"
+  }
+  if {[check_antennas]} {
+    error "eco: antenna violations after the hold buffers"
+  }
+
+  filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+    DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+  global_connect
+  check_placement -verbose
+}
+
 write_db $flow_dir/5_3_eco.odb

@@ -5,16 +5,11 @@ read_db $flow_dir/5_3_eco.odb
 set ::clock_tree_built 1
 read_constraints constraints/verden_sra.func.sdc
 set block [ord::get_db_block]
-set_wire_models
 
 write_db $flow_dir/6_final.odb
 write_def $flow_dir/6_final.def
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $flow_dir/6_final.v
 
-# parasitics
-# The ECO stage swaps cells for twins of the same outline and pins and changes no wire, so the routed design's
-# extraction stands.
-file copy -force $flow_dir/5_route.spef $flow_dir/6_final.spef
 foreach corner $corners {
   read_spef -corner $corner $flow_dir/6_final.spef
 }

@@ -11,6 +11,7 @@ file mkdir $flow_dir/reports
 # global route
 # Signals stay on M2 to M7. A quarter of each layer's tracks is held back for the detailed router.
 set_global_routing_layer_adjustment M2-M7 0.25
+apply_clock_rule
 global_route -congestion_iterations 100 -congestion_report_file $flow_dir/reports/5_1_congestion.rpt -verbose
 
 # repair with global-route parasitics
@@ -20,15 +21,17 @@ estimate_parasitics -global_routing
 repair_design -slew_margin 20
 global_route -start_incremental
 detailed_placement
+apply_clock_rule
 global_route -end_incremental
 
-# Hold came out 7 ps under its global-route figure once the wires were extracted (run 27), so a margin of 16 ps
-# leaves the block about 9 ps, which a top that times it flat may take some of.
+# Hold came out 10 ps under its global-route figure once the wires were extracted (run 31), so a margin of 24 ps
+# leaves most endpoints above the block's own 10 ps, and the ECO stage repairs the rest on the routed design.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 16
+repair_timing -hold -hold_margin 24
 global_route -start_incremental
 detailed_placement
+apply_clock_rule
 global_route -end_incremental
 
 write_db $flow_dir/5_1_grt.odb

@@ -20,13 +20,70 @@ foreach corner $corners {
 }
 
 # wire models
-# Clock wires are estimated on M5, where the tree runs, because the platform's average resistance is close to that
-# of M2 and overstates the insertion delay by half.
+# Clock nets above the leaves are routed on M4 to M7 and estimated on M5, where most of their wire runs. The
+# platform's average clock resistance is close to that of M2 and overstates the insertion delay by half. Leaf clock
+# nets are estimated and routed as signals.
 proc set_wire_models {} {
   set_routing_layers -signal M2-M7 -clock M4-M7
   source $::platform/setRC.tcl
   set_wire_rc -signal -layers {M2 M3 M4 M5}
   set_wire_rc -clock -layer M5
+}
+
+# clock routing rule
+# Every clock net above the leaves gets twice the spacing on every layer. A net is a leaf when it reaches a register or
+# macro clock pin, as the global router tells them. The nets are found from the clock ports through buffers, inverters
+# and clock gates, so that buffers added by a repair are covered when this runs again.
+proc clock_nets {} {
+  set block [ord::get_db_block]
+  set queue [lmap port {clk_core clk_fabric} {[$block findBTerm $port] getNet}]
+  set nets {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $nets [$net getName]]} continue
+    dict set nets [$net getName] $net
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV)} $master] || ([string match ICG* $master] && [[$term getMTerm] getName] eq "CLK")} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  dict values $nets
+}
+
+proc is_leaf_net {net} {
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set pin [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+    if {[get_property $pin is_register_clock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc apply_clock_rule {} {
+  set block [ord::get_db_block]
+  set rule [$block findNonDefaultRule clock_trunk]
+  if {$rule eq "NULL"} {
+    create_ndr -name clock_trunk -spacing *2
+    set rule [$block findNonDefaultRule clock_trunk]
+  }
+  set count 0
+  foreach net [clock_nets] {
+    $net setSigType CLOCK
+    if {[is_leaf_net $net]} continue
+    $net setNonDefaultRule $rule
+    incr count
+  }
+  puts "clock rule: $count nets above the leaves"
 }
 
 # cells the flow may not add

@@ -407,6 +407,168 @@ rule "signal layers" {
       $wired routed signal nets, limit M1-$top_signal_layer [join [lrange $problems 0 4] {, }]"
 }
 
+# clock routing
+# Clock nets are found from the clock ports through buffers, inverters and clock gates. A net that reaches a register
+# or macro clock pin is a leaf and lies on the signal layers. Every other clock net carries the flow's clock rule and
+# lies on the flow's clock layers, or on its port's layer, apart from pin access: runs of at most 2 um within 2 um of
+# its pins.
+proc clock_net_list {} {
+  set block [ord::get_db_block]
+  set queue [lmap port {clk_core clk_fabric} {[$block findBTerm $port] getNet}]
+  set nets {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $nets [$net getName]]} continue
+    dict set nets [$net getName] $net
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV)} $master] || ([string match ICG* $master] && [[$term getMTerm] getName] eq "CLK")} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  dict values $nets
+}
+
+# wire segments of a net as {layer x1 y1 x2 y2}, vias left out
+proc wire_segments {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set decoder [odb::new_dbWireDecoder]
+  $decoder begin $wire
+  set segments {}
+  set layer ""
+  set last {}
+  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
+        $::odb::dbWireDecoder_VWIRE]} {
+      set layer [$decoder getLayer]
+      set last {}
+    } elseif {$op in [list $::odb::dbWireDecoder_TECH_VIA $::odb::dbWireDecoder_VIA]} {
+      set layer [$decoder getLayer]
+    } elseif {$op in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {[llength $last] && $point ne $last} {
+        lappend segments [list $layer {*}$last {*}$point]
+      }
+      set last $point
+    }
+  }
+  return $segments
+}
+
+proc near_pin {x y boxes reach} {
+  foreach box $boxes {
+    lassign $box left bottom right top
+    set dx [expr {max($left - $x, 0, $x - $right)}]
+    set dy [expr {max($bottom - $y, 0, $y - $top)}]
+    if {$dx + $dy <= $reach} {
+      return 1
+    }
+  }
+  return 0
+}
+
+rule "clock routing" {
+  set clock_range ""
+  set signal_range ""
+  foreach script [glob flow/*.tcl] {
+    foreach {-> range} [regexp -all -inline -line {^\s*set_routing_layers\s+(.*)$} [read_text $script]] {
+      regexp {\-clock\s+M(\d+)-M(\d+)} $range -> clock_low clock_high
+      regexp {\-signal\s+M(\d+)-M(\d+)} $range -> signal_low signal_high
+      set clock_range "M$clock_low-M$clock_high"
+      set signal_range "M$signal_low-M$signal_high"
+    }
+  }
+  if {$clock_range eq "" || $signal_range eq ""} {
+    error "no set_routing_layers with -signal and -clock in the flow"
+  }
+  set routed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      set routed 1
+      break
+    }
+  }
+  if {!$routed} {
+    return [list 1 "flow sets clock $clock_range and signals $signal_range, database not routed, wires not checked"]
+  }
+
+  set reach [ord::microns_to_dbu 2.0]
+  set problems {}
+  set upper_count 0
+  set leaf_count 0
+  set lengths {}
+  foreach net [clock_net_list] {
+    set leaf 0
+    set boxes {}
+    set port_low 99
+    foreach term [$net getITerms] {
+      set master [[$term getInst] getMaster]
+      if {[$term isInputSignal] && [[$term getMTerm] getSigType] eq "CLOCK" && [$master isSequential] &&
+          ![string match ICG* [$master getName]]} {
+        set leaf 1
+      }
+      lappend boxes [corners [$term getBBox]]
+    }
+    foreach port [$net getBTerms] {
+      foreach pin [$port getBPins] {
+        foreach box [$pin getBoxes] {
+          lappend boxes [corners $box]
+          set port_low [expr {min($port_low, [[$box getTechLayer] getRoutingLevel])}]
+        }
+      }
+    }
+    set segments [wire_segments $net]
+    if {![llength $segments] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend problems "[$net getName] not routed"
+      continue
+    }
+    if {$leaf} {
+      incr leaf_count
+      set low $signal_low
+      set high $signal_high
+      set class leaf
+    } else {
+      incr upper_count
+      set low [expr {min($clock_low, $port_low)}]
+      set high $clock_high
+      set class upper
+      set rule [$net getNonDefaultRule]
+      if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} {
+        lappend problems "[$net getName] without the clock rule"
+      }
+    }
+    foreach segment $segments {
+      lassign $segment layer x1 y1 x2 y2
+      set level [$layer getRoutingLevel]
+      set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+      dict incr lengths "$class [$layer getName]" $length
+      if {$level >= $low && $level <= $high} continue
+      if {$class eq "upper" && $length <= $reach && [near_pin $x1 $y1 $boxes $reach] &&
+          [near_pin $x2 $y2 $boxes $reach]} {
+        dict incr lengths "$class access" $length
+        continue
+      }
+      lappend problems "[$net getName] [microns $length] um on [$layer getName]"
+    }
+  }
+  set figures [lmap key [lsort [dict keys $lengths]] {
+    format "%s %.0f" $key [expr {double([dict get $lengths $key]) / [$block getDefUnits]}]
+  }]
+  list [expr {![llength $problems]}] \
+    "$upper_count upper nets on $clock_range, $leaf_count leaves on $signal_range, um: [join $figures {, }]\
+      [join [lrange $problems 0 4] {, }]"
+}
+
 rule "supply pins" {
   set problems {}
   set pin_counts {}

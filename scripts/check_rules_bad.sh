@@ -32,6 +32,33 @@ switch $::env(DEFECT) {
     place_pin -pin_name evt_valid -layer M5 -location [list $x [ord::dbu_to_microns [$die yMax]]] \
       -pin_size {0.024 0.240} -force_to_die_boundary
   }
+  clock_rule {
+    foreach net [$block getNets] {
+      set rule [$net getNonDefaultRule]
+      if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+        $net setNonDefaultRule NULL
+        break
+      }
+    }
+  }
+  clock_layer {
+    foreach net [$block getNets] {
+      set rule [$net getNonDefaultRule]
+      if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} continue
+      lassign [[lindex [$net getITerms] 0] getAvgXY] -> x1 y1
+      lassign [[lindex [$net getITerms] end] getAvgXY] -> x2 y2
+      if {abs($x2 - $x1) + abs($y2 - $y1) < [ord::microns_to_dbu 10.0]} continue
+      odb::dbWire_destroy [$net getWire]
+      set encoder [odb::new_dbWireEncoder]
+      $encoder begin [odb::dbWire_create $net]
+      $encoder newPath [[$block getTech] findLayer M3] ROUTED
+      $encoder addPoint $x1 $y1
+      $encoder addPoint $x2 $y1
+      $encoder addPoint $x2 $y2
+      $encoder end
+      break
+    }
+  }
   open_si {
     foreach inst [$block getInsts] {
       if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -48,4 +75,10 @@ database check
 defect strip_r0 'strip macros'
 defect evt_north 'pin sides'
 defect open_si 'scan stitching'
+
+# clock routing, on a routed database only
+if [ "${ROUTED-0}" = 1 ]; then
+  defect clock_rule 'clock routing'
+  defect clock_layer 'clock routing'
+fi
 verdict

@@ -72,6 +72,43 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps registers to scan flops and stitches the 16 chains after placement"
 
+# review cases planted as faults; each must fail the bench run named
+# review r1: the buffer switch is taken when the marker leaves the write stage, not at acceptance
+[[fault]]
+patch = "tests/cases/r1_late_buffer_switch.patch"
+fails = "bench:run/test=markers"
+
+# review r2: no forward of a write-back that lands on the word an event is reading
+[[fault]]
+patch = "tests/cases/r2_missing_forward.patch"
+fails = "bench:run/test=scatter"
+
+# review r3: no admission rule keeps the waits of a lane within the 7-cycle bound
+[[fault]]
+patch = "tests/cases/r3_no_admission_bound.patch"
+fails = "bench:run/test=scatter"
+
+# review s1: the hand-over to the row reader waits for the marker but not for the lanes
+[[fault]]
+patch = "tests/cases/s1_hand_over_before_lanes.patch"
+fails = "bench:run/test=markers"
+
+# review s4: evt_ready is not held low after a core reset until an apply write
+[[fault]]
+patch = "tests/cases/s4_ready_before_apply.patch"
+fails = "bench:run/test=core_reset"
+
+# block margins
+# The block keeps 10 ps of setup at the slow corner and 10 ps of hold at the fast corner for what a top adds when it
+# times the block flat: its own extraction, clock tree and crosstalk.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010
+
 # power from the sustained workload
 # IR sources are 16 um bump pads, each rail's 43.2 x 50 um apart with the other rail's rows between, fed on the M9
 # strap under each pad. scripts/bump_sites.tcl writes them from the database.
