@@ -7,8 +7,9 @@ read_constraints constraints/verden_sra.func.sdc
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 
-# An SLVT cell has the outline and pins of its LVT twin, so a swap needs no placement or routing change.
+# SLVT and RVT cells have the outline and pins of their LVT twins, so a swap needs no placement or routing change.
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 
 # timing on the extracted wires of the routed design
 foreach corner $corners {
@@ -51,6 +52,37 @@ for {set round 0} {$round < 60} {incr round} {
   incr swapped $count
 }
 puts "eco: $swapped cells swapped to SLVT"
+
+# swaps on the fastest hold paths
+# The LVT cells of each path under the hold margin, its launching register included, are swapped to their RVT
+# twins while their outputs keep 40 ps of setup at the slow corner. A path's cells are read before any timing query,
+# because a query after a swap invalidates the paths found.
+set slowed 0
+for {set round 0} {$round < 10} {incr round} {
+  set paths [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $hold_margin]
+  if {![llength $paths]} break
+  set names {}
+  foreach path $paths {
+    foreach point [lrange [get_property $path points] 0 end-1] {
+      dict set names [get_full_name [[get_property $point pin] instance]] 1
+    }
+  }
+  set count 0
+  foreach name [dict keys $names] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![string match *_ASAP7_75t_L [[$inst getMaster] getName]]} continue
+    if {[string match ICG* [[$inst getMaster] getName]]} continue
+    set twin [$db findMaster [string map {_ASAP7_75t_L _ASAP7_75t_R} [[$inst getMaster] getName]]]
+    set outputs [get_pins -quiet -of_objects [get_cells $name] -filter "direction == output"]
+    if {$twin eq "NULL" || ![llength $outputs] || [get_property [lindex $outputs 0] slack_max] < 40.0} continue
+    $inst swapMaster $twin
+    incr count
+  }
+  puts [format "eco: %d paths under the hold margin, %d cells to RVT" [llength $paths] $count]
+  if {!$count} break
+  incr slowed $count
+}
+puts "eco: $slowed cells swapped to RVT"
 
 # hold buffers on the routed design
 # Fill is taken out to make room, every existing cell is locked so that only the new buffers are legalized, and the

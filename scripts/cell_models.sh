@@ -1,5 +1,5 @@
 #!/bin/bash
-# writes the kit's cell models under the netlist's LVT and SLVT names: cell_models.sh OUTPUT
+# writes the kit's cell models under the netlist's LVT, RVT and SLVT names: cell_models.sh OUTPUT
 # The kit has RVT models only. The project's own clock-gate model replaces the kit's, and DFFASRHQNx1, which the
 # design does not use, is left out because Icarus cannot read it. QN gets 20 ps so that a flop whose clock comes
 # through a clock gate or clock buffer, some zero-delay steps late, still takes the old value of the flop before it,
@@ -9,7 +9,7 @@ set -uo pipefail
 output=$1
 [ -n "${FLOW_HOME:-}" ] || { echo "cell models: FLOW_HOME is not set"; exit 1; }
 kit=$FLOW_HOME/platforms/asap7/verilog/stdcell
-for vt in L SL; do
+for vt in L R SL; do
   sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$vt/g" -e "/^module \(ICGx1\|DFFASRHQNx1\)_ASAP7_75t_$vt /,/^endmodule/d" \
     -e 's/buf (QN, int_fwire_IQN);/buf #0.02 (QN, int_fwire_IQN);/' "$kit"/asap7sc7p5t_*.v \
     || { echo "cell models: cannot read the cell models in $kit"; exit 1; }

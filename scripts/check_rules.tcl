@@ -498,16 +498,12 @@ rule "clock routing" {
       break
     }
   }
-  if {!$routed} {
-    return [list 1 "flow sets clock $clock_range and signals $signal_range, database not routed, wires not checked"]
-  }
-
   set reach [ord::microns_to_dbu 2.0]
   set problems {}
   set upper_count 0
   set leaf_count 0
   set lengths {}
-  foreach net [clock_net_list] {
+  foreach net [expr {$routed ? [clock_net_list] : {}}] {
     set leaf 0
     set boxes {}
     set port_low 99
@@ -564,9 +560,13 @@ rule "clock routing" {
   set figures [lmap key [lsort [dict keys $lengths]] {
     format "%s %.0f" $key [expr {double([dict get $lengths $key]) / [$block getDefUnits]}]
   }]
-  list [expr {![llength $problems]}] \
-    "$upper_count upper nets on $clock_range, $leaf_count leaves on $signal_range, um: [join $figures {, }]\
-      [join [lrange $problems 0 4] {, }]"
+  if {$routed} {
+    list [expr {![llength $problems]}] \
+      "$upper_count upper nets on $clock_range, $leaf_count leaves on $signal_range, um: [join $figures {, }]\
+        [join [lrange $problems 0 4] {, }]"
+  } else {
+    list 1 "flow sets clock $clock_range and signals $signal_range, database not routed, wires not checked"
+  }
 }
 
 rule "supply pins" {
