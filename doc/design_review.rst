@@ -76,16 +76,17 @@ Verden-SRA interface specification. A bench run is named test=NAME.
      - medium
      - The drop is computed with sources at 16 um bump pads about 50 um apart per rail, and the integration notes
        state the pad size and pitch. The M8/M9 mesh carries each net every 10.8 um.
-     - sign-off ir check (run 31: 0.90% and 1.82%)
+     - sign-off ir check (run 34: 0.84% and 1.92%)
    * - R10
      - The ``evt`` and ``pix`` registers sit about 125 um either side of the clock pin, so a tree within 80 ps can
        still put them more than 45 ps from the mean arrival.
      - medium
-     - The ``evt`` and ``pix`` registers are on balanced leaves of their own, fed from the tree net that brings the
-       farthest of them closest to the mean. The ``ahb`` registers stay on the clk_fabric tree, which holds them
-       within 2.1 ps. The clock script measures the spread at each corner.
-     - clock script (run 31: 15.5 ps at the slow corner, 10.4 ps at the fast), sign-off clocks check (run 31: every
-       clk_core register within 36.5 ps against 45.45 ps)
+     - The ``evt`` and ``pix`` registers stay on the register tree, which holds them within a third of the window.
+       Leaves of their own, balanced at the placement estimate, gave 15.5 ps routed (run 31) against 15.7 ps from
+       the plain tree (run 27), and were taken out. The ``ahb`` registers stay on the clk_fabric tree. The clock
+       script measures the spread at each corner.
+     - clock script (run 34: 13.5 ps at the slow corner, 8.1 ps at the fast), sign-off clocks check (run 34: every
+       clk_core register within 31.6 ps against 45.45 ps)
    * - S1
      - An event of the closed strip still waiting on a bank conflict in another lane missed the strip, because the
        hand-over waited only for the marker to leave the write stage.

@@ -589,10 +589,14 @@ figure.
 
 After detailed routing the ECO stage times the design on its extracted wires. It swaps LVT logic cells on the worst
 setup paths to their SLVT twins until 12 ps of setup are left. An SLVT cell has its twin's outline and pins, so the
-swap changes no placement or wire, and the SLVT share stays far under its 28% limit. It then inserts hold buffers at
-the endpoints with less than 12 ps of hold at the fast corner. Fill is removed, only the new buffers are legalized,
-the wires of the nets on them are removed, and the router routes those nets again with every other wire kept. The
-stage fails on any routing or antenna violation, and the final stage extracts the repaired design again.
+swap changes no placement or wire, and the SLVT share stays far under its 28% limit. On every path with less than
+12 ps of hold at the fast corner it then swaps the LVT cells, the launching register included, to their RVT twins,
+as long as each cell's output keeps 40 ps of setup at the slow corner. Where a path still has less than 12 ps, it
+inserts hold buffers. Fill is removed, only the new buffers are legalized, the wires of the nets on them and of the
+nets that cross them on M1 to M3 are removed, and the router routes those nets again with every other wire kept. The
+stage fails on any routing or antenna violation, and the final stage extracts the repaired design again. Buffers
+are the last resort because the router passes over the whole design however few nets it has to route: on run 31's
+routed design 38 buffers took the first pass 34 minutes and left 340 violations for the later passes (run 32).
 
 Block margins
 -------------
@@ -603,8 +607,8 @@ the slow corner and 10 ps of hold at the fast corner on its own extracted design
 derates of the constraints, which stay as specified. The figure is the size of the block's own change from a wire
 estimate to extraction: hold fell from +15.7 ps at global route to +5.6 ps once extracted in run 31, a change of the
 kind that a new extraction at the top brings. It is also more than the hold uncertainty of 8 ps and about 1% of the
-clk_core period. The ECO stage aims 2 ps above each margin, because its timing and sign-off's differ by up to 2 ps on
-hold paths. Sign-off holds both margins as goals on its setup and hold slack.
+clk_core period. The ECO stage aims 2 ps above each margin, and its timing agreed with sign-off's to 0.1 ps on both
+in run 34. Sign-off holds both margins as goals on its setup and hold slack.
 
 Power grid
 ==========

@@ -50,20 +50,29 @@ Run  Date   Commit   Stage reached              Cells    Setup WNS  TNS       Ho
 31   12-21  1764a84  clock tree                 71,201   -3.9 ps    -48.1 ps  +14.1 ps  -         -    8,323     r030_clean_signoff
 31   12-21  1764a84  global route               71,689   +2.4 ps    0         +15.7 ps  0         -    8,372     r030_clean_signoff
 31   12-21  1764a84  route, ECO, sign-off PASS  65,873   +16.7 ps   0         +5.6 ps   0         0    8,202     r030_clean_signoff
+32   12-21  ae0eda1  ECO trials, stopped        -        -          -         +8.3 ps   -         340  -         r032_clock_rule_margins
+33   12-21  0389e99  global route               75,400   +5.1 ps    0         +22.7 ps  0         -    8,641     r032_clock_rule_margins
+34   12-21  ae0eda1  placement (clean)          65,846   +19.9 ps   0         -         -         -    7,774     r032_clock_rule_margins
+34   12-21  ae0eda1  clock tree                 71,156   +0.1 ps    0         +14.1 ps  -         -    8,318     r032_clock_rule_margins
+34   12-21  ae0eda1  global route               75,400   +5.1 ps    0         +22.7 ps  0         -    8,641     r032_clock_rule_margins
+34   12-21  ae0eda1  route, ECO, sign-off PASS  69,584   +13.4 ps   0         +12.6 ps  0         0    8,471     r032_clock_rule_margins
 ===  =====  =======  =========================  =======  =========  ========  ========  ========  ===  ========  ======================
 
-Runs 3 to 6 used the TILE = 32 netlist of run 2, elaborated from RTL that still sized the tap table for 64 taps.
-Runs 7 onwards use the RTL as built, with the tap table sized by TILE. Runs 11, 13 and 14 used changes to flow/cts.tcl that
-were dropped or stopped (their records give them), and runs 12 to 14 ran the clock-tree stage described in their
-record on top of commit 6f5cc88. Cell counts include the 10 macros at synthesis
-and count placed instances (taps, endcaps and port buffers included) from placement to global route. From run 16 on,
-cells and area are the sign-off command's placed_cells and cell_area_um2, which leave out taps and fill. Run 25's
-tries were changes to flow/cts.tcl that were stopped, and its record gives them. Runs 26 and 27 ran in build folders
-of their own, and the sign-off command read them through a copy of signoff/verden_sra.toml whose files pointed there.
-Run 28 is one ``make signoff`` on a clean clone with an empty build folder. Its sign-off failed on slew and its clock
-script on skew, and its clock-tree and global-route scripts were taken back. Run 29 reran the ECO and final stages
-of the current scripts on run 26's routed database in run 27's build folder. Run 30 ran the clock-tree and
-global-route stages of a first version of run 31's scripts from run 26's placement in a build folder of its own. Run
-31 is one ``make signoff`` on a clean clone with an empty build folder, and gave SIGNOFF PASS. The setup column of
-rows 26 and 28 gave the slow corner's hold slack at placement, clock tree and global route until run 31's record
-corrected it.
+Runs 3 to 6 used the TILE = 32 netlist of run 2, elaborated from RTL that still sized the tap table for 64 taps. Runs 7
+onwards use the RTL as built, with the tap table sized by TILE. Runs 11, 13 and 14 used changes to flow/cts.tcl that
+were dropped or stopped (their records give them), and runs 12 to 14 ran the clock-tree stage described in their record
+on top of commit 6f5cc88. Cell counts include the 10 macros at synthesis and count placed instances (taps, endcaps and
+port buffers included) from placement to global route. From run 16 on, cells and area are the sign-off command's
+placed_cells and cell_area_um2, which leave out taps and fill. Run 25's tries were changes to flow/cts.tcl that were
+stopped, and its record gives them. Runs 26 and 27 ran in build folders of their own, and the sign-off command read them
+through a copy of signoff/verden_sra.toml whose files pointed there. Run 28 is one ``make signoff`` on a clean clone
+with an empty build folder. Its sign-off failed on slew and its clock script on skew, and its clock-tree and global-
+route scripts were taken back. Run 29 reran the ECO and final stages of the current scripts on run 26's routed database
+in run 27's build folder. Run 30 ran the clock-tree and global-route stages of a first version of run 31's scripts from
+run 26's placement in a build folder of its own. Run 31 is one ``make signoff`` on a clean clone with an empty build
+folder, and gave SIGNOFF PASS. The setup column of rows 26 and 28 gave the slow corner's hold slack at placement, clock
+tree and global route until run 31's record corrected it. Run 32 tried the ECO stage on run 31's routed database: hold
+buffers with incremental routing were stopped at 340 violations after the first pass (the DRC column), and RVT swaps
+alone took hold to +8.3 ps. Run 33 ran the clock-tree and global-route stages of 0389e99 from run 31's placement in
+build folders of their own (its M6-M7 try was stopped at global route). Run 34 is one ``make signoff`` on a clean clone
+with an empty build folder, and gave SIGNOFF PASS.

@@ -109,6 +109,23 @@ min = 0.010
 figure = "hold_slack_ns"
 min = 0.010
 
+# hand-off views, written by 'make views' and copied by 'make views-commit'
+[[rebuilt]]
+committed = "views/verden_sra.lef"
+built = "build/flow/views/verden_sra.lef"
+
+[[rebuilt]]
+committed = "views/verden_sra_slow.lib"
+built = "build/flow/views/verden_sra_slow.lib"
+
+[[rebuilt]]
+committed = "views/verden_sra_fast.lib"
+built = "build/flow/views/verden_sra_fast.lib"
+
+[[rebuilt]]
+committed = "views/verden_sra.sdc"
+built = "build/flow/views/verden_sra.sdc"
+
 # power from the sustained workload
 # IR sources are 16 um bump pads, each rail's 43.2 x 50 um apart with the other rail's rows between, fed on the M9
 # strap under each pad. scripts/bump_sites.tcl writes them from the database.
