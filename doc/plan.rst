@@ -551,6 +551,14 @@ lower layers their tracks. The floorplan rule script checks on the routed databa
 carries the rule and lies on M4 to M7, apart from pin access within 2 um of its pins, and that every leaf lies on M2
 to M7.
 
+The detailed router treats a guide's layers as a cost and not as a bound, so the layer range alone does not hold the
+upper nets to M4-M7. Routed with the signals (run 34) they kept 48 runs on M2 and M3 away from their pins, and routed
+alone on their guides (run 35) still 32, most of them jogs of one or two tracks. The upper nets are therefore routed
+first and alone, with M2 and M3 closed to them by obstructions outside windows of 1 um around their pins. The
+obstructions are then removed, and the full route starts from the clock wires, which it keeps through its first
+three passes and rips up only where one takes part in a violation. The windows are shared by every upper net, and a
+net can still jog on M3 inside the window of a neighbouring clock pin (14 runs in run 35).
+
 ================================================================  ======  ============
 Target                                                            Limit   Corner
 ================================================================  ======  ============

@@ -12,10 +12,10 @@ repair_antennas -iterations 5
 check_antennas
 
 # clock pass
-# The detailed router takes a guide's layers as a cost, not a bound. Routed together with the signals, or alone on their
-# guides, the nets above the leaves kept runs on M2 and M3 away from their pins. They are therefore
-# routed first and alone, with M2 and M3 closed to them by obstructions apart from windows around their pins. Every
-# other net is made special for this pass, which the router leaves alone, and its guides are held aside meanwhile.
+# The detailed router takes a guide's layers as a cost, not a bound. Routed together with the signals, or alone on
+# their guides, the nets above the leaves kept runs on M2 and M3 away from their pins. They are therefore routed first
+# and alone, with M2 and M3 closed to them by obstructions apart from windows around their pins. Every other net is
+# made special for this pass, which the router leaves alone, and its guides are held aside meanwhile.
 set_thread_count 12
 set upper {}
 set held {}
