@@ -99,9 +99,11 @@ detailed_route \
 foreach obstruction $obstructions {
   odb::dbObstruction_destroy $obstruction
 }
+# A new guide goes to the head of its net's list, and the router needs the list in global route's order, so the
+# guides are made again from the last.
 foreach net $held guides $held_guides {
   $net clearSpecial
-  foreach guide $guides {
+  foreach guide [lreverse $guides] {
     lassign $guide layer via_layer left bottom right top congested jumper connected
     set restored [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $left $bottom $right $top] $congested]
     $restored setIsJumper $jumper
