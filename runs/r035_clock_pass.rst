@@ -70,10 +70,26 @@ The router's passes took longer than run 34's, the first 35 minutes against 27::
    [INFO DRT-0199]   Number of violations = 1660.
    [INFO DRT-0199]   Number of violations = 70.
 
-Run 34's route read 15,294, 2,044, 1,667 and 73 after the same passes. The route was in its fifth pass when this
-record was written, so the clock-routing rule on the full route, the ECO and final stages and a sign-off of this
-database have not been run. The next step is the rule on the routed database, and then one ``make signoff`` of the
-current commit on a clean clone.
+Run 34's route read 15,294, 2,044, 1,667 and 73 after the same passes. The route ended with no violation after 2
+hours 52 minutes (run 34's took 2 hours 17). The floorplan rule script on the routed database (before ECO and fill
+checks) passed every rule but the clock-routing one::
 
-Not checked: whether the full route rips up any clock net in its later passes, and how the clock pass changes the
-insertion delay and skew.
+   FAIL clock routing: 210 upper nets on M4-M7, 738 leaves on M2-M7, um: ... upper M2 93, upper M3 228,
+   upper M4 2297, upper M5 2647, upper M6 410, upper M7 1, upper access 308 clknet_0_clk_core_regs 2.685 um on M3, ...
+
+=============================  ====  ====  =====  =======  ==========
+Routing of the upper nets      Runs  Nets  um     Longest  Under 0.5
+=============================  ====  ====  =====  =======  ==========
+Run 34, full route             48    20    32.3   4.32     39
+Run 36, full route             22    18    13.5   3.68     17
+=============================  ====  ====  =====  =======  ==========
+
+The clock pass left 14 runs, so the full route's later passes ripped up and rerouted some clock nets where they took
+part in a violation, and those came back with runs on M2 and M3. The miss is less than half of run 34's but still a
+miss, and it stays in signoff/pending. What would close it: a clock pass that opens each window to its own net only
+(for instance nets routed in groups whose windows do not overlap), and clock wires that the full route cannot rip up
+(the router keeps a net whose first wire path is FIXED, which the Tcl interface here cannot encode because the
+decoder's patch rectangles are not readable from it).
+
+Not run on this database: the ECO and final stages, the sign-off command and the own clock report, so its insertion
+delay, skew and slack are not known. The next step is one ``make signoff`` of the current commit on a clean clone.

@@ -57,7 +57,7 @@ Run  Date   Commit   Stage reached              Cells    Setup WNS  TNS       Ho
 34   12-21  ae0eda1  global route               75,400   +5.1 ps    0         +22.7 ps  0         -    8,641     r032_clock_rule_margins
 34   12-21  ae0eda1  route, ECO, sign-off PASS  69,584   +13.4 ps   0         +12.6 ps  0         0    8,471     r032_clock_rule_margins
 35   12-21  f68b87c  clock pass trials          -        -          -         -         -         0    -         r035_clock_pass
-36   12-21  cbef967  detailed route (trial)     -        -          -         -         -         70   -         r035_clock_pass
+36   12-21  cbef967  detailed route (trial)     -        -          -         -         -         0    -         r035_clock_pass
 ===  =====  =======  =========================  =======  =========  ========  ========  ========  ===  ========  ======================
 
 Runs 3 to 6 used the TILE = 32 netlist of run 2, elaborated from RTL that still sized the tap table for 64 taps. Runs 7
@@ -79,5 +79,5 @@ alone took hold to +8.3 ps. Run 33 ran the clock-tree and global-route stages of
 build folders of their own (its M6-M7 try was stopped at global route). Run 34 is one ``make signoff`` on a clean clone
 with an empty build folder, and gave SIGNOFF PASS. Run 35 routed the upper clock nets alone on run 34's global-route database, in
 two trials (the DRC column counts the clock pass's violations). Run 36 ran the full route from run 35's second trial
-in a build folder that holds run 34's results through global route. Its DRC column gives the violations after the
-router's fourth pass, the last one finished when the row was written.
+in a build folder that holds run 34's results through global route. Its ECO, final and sign-off stages were not
+run.
