@@ -102,10 +102,15 @@ $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/grt.stamp
 
 # antennas, detailed route and fill
 $(FLOW_DIR)/route.stamp: $(FLOW_DIR)/5_1_grt.odb FORCE
-	scripts/stamp.sh $@ $< flow/setup.tcl flow/route.tcl constraints/verden_sra.func.sdc \
-	  constraints/verden_sra.common.sdc
+	scripts/stamp.sh $@ $< flow/setup.tcl flow/clock_wires.tcl flow/clock_route.tcl flow/clock_repair.tcl \
+	  flow/route.tcl constraints/verden_sra.func.sdc constraints/verden_sra.common.sdc
 
+# Each pass of the router runs in a session of its own, and the clock repair up to three times.
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.stamp
+	$(OPENROAD) flow/clock_route.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_2_clock.log
+	for pass in 1 2 3; do \
+	  $(OPENROAD) flow/clock_repair.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_2_clock_repair_$$pass.log; \
+	done
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_route.log
 
 # setup and hold repair on the extracted wires of the routed design

@@ -554,10 +554,13 @@ to M7.
 The detailed router treats a guide's layers as a cost and not as a bound, so the layer range alone does not hold the
 upper nets to M4-M7. Routed with the signals (run 34) they kept 48 runs on M2 and M3 away from their pins, and routed
 alone on their guides (run 35) still 32, most of them jogs of one or two tracks. The upper nets are therefore routed
-first and alone, with M2 and M3 closed to them by obstructions outside windows of 1 um around their pins. The
-obstructions are then removed, and the full route starts from the clock wires, which it keeps through its first
-three passes and rips up only where one takes part in a violation. The windows are shared by every upper net, and a
-net can still jog on M3 inside the window of a neighbouring clock pin (14 runs in run 35).
+first and alone, with M2 and M3 closed to them by obstructions outside windows of 1 um around their pins (the clock
+pass). The windows are open to every upper net, so a net can still jog on M3 inside the window of a neighbouring clock
+pin (14 runs in run 35). Each net left with such a run is then routed again alone, with every other clock wire fixed
+and only its own windows open (the clock repair, at most three passes, run 38). Before the signal route every upper
+wire is written again as FIXED, because the router rips up a ROUTED net that takes part in a violation and did so
+after its third pass in run 36. The router keeps the design that it read at its first call in a session, so the clock
+pass, each repair pass and the signal route run in OpenROAD sessions of their own (run 37).
 
 ================================================================  ======  ============
 Target                                                            Limit   Corner
