@@ -58,6 +58,11 @@ Run  Date   Commit   Stage reached              Cells    Setup WNS  TNS       Ho
 34   12-21  ae0eda1  route, ECO, sign-off PASS  69,584   +13.4 ps   0         +12.6 ps  0         0    8,471     r032_clock_rule_margins
 35   12-21  f68b87c  clock pass trials          -        -          -         -         -         0    -         r035_clock_pass
 36   12-21  cbef967  detailed route (trial)     -        -          -         -         -         0    -         r035_clock_pass
+36   12-22  cbef967  ECO, final, views (trial)  -        +14.4 ps   0         +13.6 ps  -         -    -         r037_route_sessions
+37   12-22  ba49ba4  clean build, stopped at    -        -          -         -         -         -    -         r037_route_sessions
+                     the signal route
+38   12-22  ba49ba4  clock repair trials        -        -          -         -         -         0    -         r038_clock_repair
+39   12-22  1c33d0b  route: 1,215 after pass 2  -        -          -         -         -         -    -         r037_route_sessions
 ===  =====  =======  =========================  =======  =========  ========  ========  ========  ===  ========  ======================
 
 Runs 3 to 6 used the TILE = 32 netlist of run 2, elaborated from RTL that still sized the tap table for 64 taps. Runs 7
@@ -79,5 +84,8 @@ alone took hold to +8.3 ps. Run 33 ran the clock-tree and global-route stages of
 build folders of their own (its M6-M7 try was stopped at global route). Run 34 is one ``make signoff`` on a clean clone
 with an empty build folder, and gave SIGNOFF PASS. Run 35 routed the upper clock nets alone on run 34's global-route database, in
 two trials (the DRC column counts the clock pass's violations). Run 36 ran the full route from run 35's second trial
-in a build folder that holds run 34's results through global route. Its ECO, final and sign-off stages were not
-run.
+in a build folder that holds run 34's results through global route. Its ECO, final and view stages were run on the
+next day by make in the same folder (the second row 36), and its sign-off was not. Run 37 is one ``make signoff`` on a
+clean clone of ba49ba4 with an empty build folder, which stopped at the signal route. Run 38 tried the clock repair on
+run 35's clock-pass database in a folder of its own. Run 39 ran ``make signoff`` at the flow of commit 1c33d0b in run
+37's clone and build folder, whose stages up to global route were current.
