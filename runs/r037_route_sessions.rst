@@ -70,3 +70,6 @@ it for 17 minutes. The run was still in the signal route's third pass when this 
 route, the clock-routing rule on the routed database, the spacing of signal wires beside the fixed clock wires, the
 ECO, final and view stages and sign-off are not known from it. Its sign-off would in any case fail the rebuilt check,
 since the committed views are run 34's. The row in signoff/pending stands with run 36's figure.
+
+The machine that held run 39's build was replaced before its signal route ended, and its results were lost. Run 40
+ran the same route stage from a clean clone and completed it (runs/r040_clean_route_sessions.rst).

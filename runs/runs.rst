@@ -63,6 +63,8 @@ Run  Date   Commit   Stage reached              Cells    Setup WNS  TNS       Ho
                      the signal route
 38   12-22  ba49ba4  clock repair trials        -        -          -         -         -         0    -         r038_clock_repair
 39   12-22  1c33d0b  route: 1,215 after pass 2  -        -          -         -         -         -    -         r037_route_sessions
+40   12-22  f40cfed  route, ECO, sign-off FAIL  69,584   +18.0 ps   0         +12.5 ps  0         0    8,471     r040_clean_route_sessions
+                     (rebuilt views only)
 ===  =====  =======  =========================  =======  =========  ========  ========  ========  ===  ========  ======================
 
 Runs 3 to 6 used the TILE = 32 netlist of run 2, elaborated from RTL that still sized the tap table for 64 taps. Runs 7
@@ -82,10 +84,12 @@ tree and global route until run 31's record corrected it. Run 32 tried the ECO s
 buffers with incremental routing were stopped at 340 violations after the first pass (the DRC column), and RVT swaps
 alone took hold to +8.3 ps. Run 33 ran the clock-tree and global-route stages of 0389e99 from run 31's placement in
 build folders of their own (its M6-M7 try was stopped at global route). Run 34 is one ``make signoff`` on a clean clone
-with an empty build folder, and gave SIGNOFF PASS. Run 35 routed the upper clock nets alone on run 34's global-route database, in
-two trials (the DRC column counts the clock pass's violations). Run 36 ran the full route from run 35's second trial
-in a build folder that holds run 34's results through global route. Its ECO, final and view stages were run on the
-next day by make in the same folder (the second row 36), and its sign-off was not. Run 37 is one ``make signoff`` on a
-clean clone of ba49ba4 with an empty build folder, which stopped at the signal route. Run 38 tried the clock repair on
-run 35's clock-pass database in a folder of its own. Run 39 ran ``make signoff`` at the flow of commit 1c33d0b in run
-37's clone and build folder, whose stages up to global route were current.
+with an empty build folder, and gave SIGNOFF PASS. Run 35 routed the upper clock nets alone on run 34's global-route
+database, in two trials (the DRC column counts the clock pass's violations). Run 36 ran the full route from run 35's
+second trial in a build folder that holds run 34's results through global route. Its ECO, final and view stages were run
+on the next day by make in the same folder (the second row 36), and its sign-off was not. Run 37 is one ``make signoff``
+on a clean clone of ba49ba4 with an empty build folder, which stopped at the signal route. Run 38 tried the clock repair
+on run 35's clock-pass database in a folder of its own. Run 39 ran ``make signoff`` at the flow of commit 1c33d0b in run
+37's clone and build folder, whose stages up to global route were current. Its build was lost with the machine before
+the signal route ended. Run 40 is one ``make signoff`` on a clean clone of f40cfed with an empty build folder. Only the
+rebuilt check failed, because the committed views were still run 34's, and the views were then renewed from its build.
