@@ -5,9 +5,10 @@ Verden-SRA integration notes
 ``verden_sra`` is one slice of the camera back-end's super-resolution accumulator, handed to the top level as a hard
 block. This document gives what the top needs to place, clock, power and time it. The behaviour at the ports is in the
 Verden-SRA interface specification, and the internal design in the Verden-SRA block specification. Every figure below
-comes from run 40, one ``make signoff`` on a clean clone of commit f40cfed with an empty build folder, whose
-sign-off passed every check but the comparison of the committed views, which were then renewed from its build. The strip-buffer and transpose macros have typical-only timing and power models, so every figure that
-rests on them (macro paths, their clock pins and the power) is an estimate.
+comes from run 40, one ``make signoff`` on a clean clone of commit f40cfed with an empty build folder, whose sign-off
+passed every check but the comparison of the committed views, which were then renewed from its build. The strip-buffer
+and transpose macros have typical-only timing and power models, so every figure that rests on them (macro paths, their
+clock pins and the power) is an estimate.
 
 
 Views
