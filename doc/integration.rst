@@ -5,10 +5,10 @@ Verden-SRA integration notes
 ``verden_sra`` is one slice of the camera back-end's super-resolution accumulator, handed to the top level as a hard
 block. This document gives what the top needs to place, clock, power and time it. The behaviour at the ports is in the
 Verden-SRA interface specification, and the internal design in the Verden-SRA block specification. Every figure below
-comes from run 40, one ``make signoff`` on a clean clone of commit f40cfed with an empty build folder, whose sign-off
-passed every check but the comparison of the committed views, which were then renewed from its build. The strip-buffer
-and transpose macros have typical-only timing and power models, so every figure that rests on them (macro paths, their
-clock pins and the power) is an estimate.
+comes from run 41, the release run of release 1.0: one build of commit d5162a0 from a clean clone with an empty build
+folder, signed off under the release bars with ``SIGNOFF PASS``. The release notes give the checksums of the views.
+The strip-buffer and transpose macros have typical-only timing and power models, so every figure that rests on them
+(macro paths, their clock pins and the power) is an estimate.
 
 
 Views
@@ -34,7 +34,7 @@ verden_sra.spef      no         parasitics extracted with the platform's rules
 
 ``make liberty-check`` times each model in a small top that instantiates it, under the block's own constraints, and
 compares every port's figures with the routed block's at the same corner. It fails past 18.18 ps, which is 2% of the
-clk_core period and the bar that sign-off's run record puts on a slack. In run 40 the largest difference was
+clk_core period and the bar that sign-off's run record puts on a slack. In run 41 the largest difference was
 12.7 ps at SS (``pix_data[7]``, latest clock-to-output) and 10.3 ps at FF (``scan_out[4]``,
 earliest clock-to-output).
 
@@ -91,7 +91,7 @@ Clock
 The top balances all 32 slices and the front end on one tree, and the port budgets of the interface specification
 count from the mean clock arrival at the registers. The top should therefore balance the block at its mean arrival,
 not at its latest sink. The mean arrivals below are sign-off's, from each clock pin. The latest sink and the skew, over
-the registers and the macro clock pins, are from ``make clock-report`` (runs/r040_clock_report.txt).
+the registers and the macro clock pins, are from ``make clock-report`` (runs/r041_clock_report.txt).
 
 =============================  ===========  ===========  ===========
 Figure                         SS           TT           FF
@@ -117,7 +117,7 @@ VDD and VSS 25 um apart: 18 sites for VDD and 15 for VSS, each fed at five point
 must place bumps of that size at that pitch or closer, or repeat the analysis.
 
 =====================================  ==================
-Figure                                 Run 40
+Figure                                 Run 41
 =====================================  ==================
 Power at the workload (estimate)       73.2 mW
 of which macros (estimate)             49.9 mW

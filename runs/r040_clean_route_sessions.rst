@@ -42,8 +42,9 @@ The sign-off command passed every check but one::
    SIGNOFF FAIL verden_sra (not signed off): 29 passed; failed: rebuilt; not applicable: frozen, antenna, levels, record
 
 The committed LEF and Liberty views were still run 34's, which the route stage has since changed (171 Liberty entries
-differ, for example the input capacitance of ``ahb_hready``, 0.7191 against 0.7051 fF at SS). The four text views were
-then copied from this build into views/, and ``signoff run --only rebuilt`` on run 40's build passed 4 of 4 with them.
+differ, for example the input capacitance of ``ahb_hready`` at SS, 0.7191 fF in run 34's view against 0.7051 fF in run
+40's build). The four text views were then copied from this build into views/, and ``signoff run --only rebuilt`` on
+run 40's build passed 4 of 4 with them.
 The floorplan and scan rules, scan shift (16 chains), four-state reset (3 phases), clock report, cell share and Liberty
 check all passed, each also failing on its bad input.
 

@@ -65,6 +65,7 @@ Run  Date   Commit   Stage reached              Cells    Setup WNS  TNS       Ho
 39   12-22  1c33d0b  route: 1,215 after pass 2  -        -          -         -         -         -    -         r037_route_sessions
 40   12-22  f40cfed  route, ECO, sign-off FAIL  69,584   +18.0 ps   0         +12.5 ps  0         0    8,471     r040_clean_route_sessions
                      (rebuilt views only)
+41   12-22  d5162a0  release sign-off PASS      69,584   +18.0 ps   0         +12.5 ps  0         0    8,471     r041_release
 ===  =====  =======  =========================  =======  =========  ========  ========  ========  ===  ========  ======================
 
 Runs 3 to 6 used the TILE = 32 netlist of run 2, elaborated from RTL that still sized the tap table for 64 taps. Runs 7
@@ -93,3 +94,6 @@ on run 35's clock-pass database in a folder of its own. Run 39 ran ``make signof
 37's clone and build folder, whose stages up to global route were current. Its build was lost with the machine before
 the signal route ended. Run 40 is one ``make signoff`` on a clean clone of f40cfed with an empty build folder. Only the
 rebuilt check failed, because the committed views were still run 34's, and the views were then renewed from its build.
+Run 41 built d5162a0 from a clean clone with an empty build folder and gave SIGNOFF PASS under the release bars, in a
+second make call on the same build, because the sign-off command does not take ``--release`` and ``--record``
+together. It is release 1.0.

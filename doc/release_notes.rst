@@ -1,0 +1,72 @@
+==============================
+Verden-SRA release 1.0 notes
+==============================
+
+Release 1.0 of ``verden_sra`` is the block built and signed off from commit d5162a0 by run 41, on 22 December 2026.
+Make built the design from a clean clone of that commit with an empty build folder, from the RTL to GDS and the views,
+in 4 hours 7 minutes. ``make signoff SIGNOFF_ARGS="--release -j 14"`` in the same clone and build folder then found
+every stage current, rebuilt nothing, and ran the sign-off command with its release bars, nothing pending::
+
+   SIGNOFF PASS verden_sra: 31 passed; not applicable: frozen, antenna, levels
+
+The release bars include the comparison of the run's figures with the committed record, and all 14 were equal. The
+project's own checks passed beside it: the floorplan, scan, slice and clock-routing rules on the final database, scan
+shift through all 16 chains of the final netlist, the four-state reset simulation, the clock report, the cell share and
+the comparison of the timing models with the routed block. The sign-off command writes its record only in a run of its
+own, so the first make call, with ``--release --record`` together, built the design but stopped at the sign-off
+command, and the record was written after the release run. The figures of the run are in the README and the
+integration notes, and its record is runs/r041_release.rst.
+
+
+Contents
+========
+
+``make views`` wrote the hand-off views into ``build/flow/views``. The four text views are committed in ``views/`` and
+sign-off's rebuilt check found them equal to the ones that the run built. The GDS, netlist and SPEF are not committed,
+and ``make views`` rebuilds them from the release commit.
+
+=====================  =========  ===============================================================================
+File                   Committed  Contents
+=====================  =========  ===============================================================================
+verden_sra.gds         no         layout, with the SRAM macros as empty cells
+verden_sra.lef         yes        abstract, pins on M4 and M5, supply pins on M9
+verden_sra_slow.lib    yes        timing model at SS, 0.63 V, 100 C
+verden_sra_fast.lib    yes        timing model at FF, 0.77 V, 0 C
+verden_sra.v           no         netlist without tap, fill and decap cells
+verden_sra.spef        no         parasitics extracted with the platform's rules
+verden_sra.sdc         yes        functional-mode constraints as signed off
+=====================  =========  ===============================================================================
+
+The SHA-256 of each view that run 41 built, in the format of ``sha256sum``, so that ``sha256sum -c`` run in the folder
+of a received set checks it::
+
+   38b9c818ed9e763a463feb658f6ad0de25340f8944c143bd18c14a6d3221983a  verden_sra.gds
+   a875b18c77e099f32981e70ba5f7470530888f50c03e1694800e853b74e3b943  verden_sra.lef
+   e1a6099a8d8ca6ae65a090fcb349a8bfb14ca36fef6e9d213777ea482940f470  verden_sra_slow.lib
+   0309029ae9512d671837e8ae2b2c47c6b9dbb6fe075aa1d8c96b999cdc4b82ef  verden_sra_fast.lib
+   96173e8b322a0f8e8db3563df148e560b3994af340a836d8c35c56a65d04f8d6  verden_sra.v
+   8918f873ff64ed16ae3aaf9fd31fe8604f5b6328ba3a0bf76ddc67ed82a2f25c  verden_sra.spef
+   2ff4c8e7e4ea8e0a95472255c627349b564c0440c949b684f82b8bd22e407361  verden_sra.sdc
+
+The four text views are byte for byte the ones committed in ``views/``. The GDS holds the time at which it was written
+in its library and structure dates, and the SPEF in its ``*DATE`` line, so a build from the release commit gives them
+other checksums even where the content is the same. The netlist was not compared with another build.
+
+
+Known limits
+============
+
+* The strip-buffer and transpose macros have typical-only timing and power models. Every figure that rests on them
+  (the macro paths, their clock pins and the power at the workload) is an estimate, and the GDS holds them as empty
+  cells, because the platform has no layout of them. The top must place the real macros' layouts in those cells and
+  time the macro paths with their corner models.
+* The IR analysis assumes 16 um bumps on every fourth M9 strap of each rail (43.2 um apart) in rows 50 um apart. The
+  top must feed the block at that pitch or closer, or repeat the analysis.
+* The timing models carry no on-chip variation on their input checks, take the earliest clock-to-output equal to the
+  latest, and bound ``rst_core_n`` by the clock rather than by its maximum delay. The integration notes give the
+  amounts.
+* The clock routing rule's double spacing is not kept at pin access. In run 40, 27 short stubs of clock nets above the
+  leaves, each within 2 um of its own pin, lie at the minimum spacing from a signal wire. Run 41 repeated run 40's
+  route, and the stubs were not measured again. The leaf clock nets are routed on the signal layers.
+* Sign-off does not analyse crosstalk. The block keeps 10 ps of setup at SS and 10 ps of hold at FF for what the top
+  adds when it times the block flat.
