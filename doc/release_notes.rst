@@ -21,21 +21,10 @@ integration notes, and its record is runs/r041_release.rst.
 Contents
 ========
 
-``make views`` wrote the hand-off views into ``build/flow/views``. The four text views are committed in ``views/`` and
-sign-off's rebuilt check found them equal to the ones that the run built. The GDS, netlist and SPEF are not committed,
-and ``make views`` rebuilds them from the release commit.
-
-=====================  =========  ===============================================================================
-File                   Committed  Contents
-=====================  =========  ===============================================================================
-verden_sra.gds         no         layout, with the SRAM macros as empty cells
-verden_sra.lef         yes        abstract, pins on M4 and M5, supply pins on M9
-verden_sra_slow.lib    yes        timing model at SS, 0.63 V, 100 C
-verden_sra_fast.lib    yes        timing model at FF, 0.77 V, 0 C
-verden_sra.v           no         netlist without tap, fill and decap cells
-verden_sra.spef        no         parasitics extracted with the platform's rules
-verden_sra.sdc         yes        functional-mode constraints as signed off
-=====================  =========  ===============================================================================
+``make views`` wrote the hand-off views into ``build/flow/views``. The integration notes list them under Views, with
+what each contains and whether it is committed. The four text views are committed in ``views/`` and sign-off's rebuilt
+check found them equal to the ones that the run built. The GDS, netlist and SPEF are not committed, and ``make views``
+rebuilds them from the release commit.
 
 The SHA-256 of each view that run 41 built, in the format of ``sha256sum``, so that ``sha256sum -c`` run in the folder
 of a received set checks it::

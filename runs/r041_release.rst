@@ -79,9 +79,8 @@ macros: 269.7 to 270.7 ps at SS and 160.9 to 161.8 ps at FF (run 34: 269.2 to 27
 Views
 =====
 
-The SHA-256 of the seven views that this run built are in the release notes. The GDS holds the time at which it was
-written in its library and structure dates, and the SPEF in its ``*DATE`` line, so their checksums change with every
-build even where the content does not. The netlist was not compared with another build.
+The SHA-256 of the seven views that this run built are in the release notes, which also say why the GDS and SPEF
+checksums change with every build. The netlist was not compared with another build.
 
 Not checked in this run
 =======================
