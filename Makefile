@@ -11,7 +11,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 export FLOW_DIR SYNTH_DIR RTL_FILES
 export TMPDIR := /tmp
 
-.PHONY: all synth floorplan place cts grt route eco final gds views views-commit clean FORCE ci test function rules early model picture scan-shift reset-sim clock-report cell-share liberty-check final-rules signoff
+.PHONY: all synth floorplan place cts grt clock-route route eco final gds views views-commit clean FORCE ci test function rules early model picture scan-shift reset-sim clock-report cell-share liberty-check final-rules signoff
 
 all: place
 
@@ -20,6 +20,7 @@ floorplan: $(FLOW_DIR)/2_floorplan.odb
 place: $(FLOW_DIR)/3_place.odb
 cts: $(FLOW_DIR)/4_cts.odb
 grt: $(FLOW_DIR)/5_1_grt.odb
+clock-route: $(FLOW_DIR)/5_2_clock.odb
 route: $(FLOW_DIR)/5_route.odb
 eco: $(FLOW_DIR)/5_3_eco.odb
 final: $(FLOW_DIR)/6_final.odb
@@ -100,17 +101,24 @@ $(FLOW_DIR)/grt.stamp: $(FLOW_DIR)/4_cts.odb FORCE
 $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/grt.stamp
 	$(OPENROAD) flow/grt.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_1_grt.log
 
-# antennas, detailed route and fill
-$(FLOW_DIR)/route.stamp: $(FLOW_DIR)/5_1_grt.odb FORCE
+# antennas and the clock nets above the leaves, each router pass in a session of its own and the clock repair up to
+# three times
+$(FLOW_DIR)/clock_route.stamp: $(FLOW_DIR)/5_1_grt.odb FORCE
 	scripts/stamp.sh $@ $< flow/setup.tcl flow/clock_wires.tcl flow/clock_route.tcl flow/clock_repair.tcl \
-	  flow/route.tcl constraints/verden_sra.func.sdc constraints/verden_sra.common.sdc
+	  constraints/verden_sra.func.sdc constraints/verden_sra.common.sdc
 
-# Each pass of the router runs in a session of its own, and the clock repair up to three times.
-$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.stamp
+$(FLOW_DIR)/5_2_clock.odb: $(FLOW_DIR)/clock_route.stamp
 	$(OPENROAD) flow/clock_route.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_2_clock.log
 	for pass in 1 2 3; do \
 	  $(OPENROAD) flow/clock_repair.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_2_clock_repair_$$pass.log; \
 	done
+
+# signal route and fill
+$(FLOW_DIR)/route.stamp: $(FLOW_DIR)/5_2_clock.odb FORCE
+	scripts/stamp.sh $@ $< flow/setup.tcl flow/clock_wires.tcl flow/route.tcl constraints/verden_sra.func.sdc \
+	  constraints/verden_sra.common.sdc
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.stamp
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_route.log
 
 # setup and hold repair on the extracted wires of the routed design
