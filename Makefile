@@ -115,16 +115,16 @@ $(FLOW_DIR)/5_2_clock.odb: $(FLOW_DIR)/clock_route.stamp
 
 # signal route and fill
 $(FLOW_DIR)/route.stamp: $(FLOW_DIR)/5_2_clock.odb FORCE
-	scripts/stamp.sh $@ $< flow/setup.tcl flow/clock_wires.tcl flow/route.tcl constraints/verden_sra.func.sdc \
-	  constraints/verden_sra.common.sdc
+	scripts/stamp.sh $@ $< flow/setup.tcl flow/clock_wires.tcl flow/clock_spacing.tcl flow/route.tcl \
+	  constraints/verden_sra.func.sdc constraints/verden_sra.common.sdc
 
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.stamp
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_route.log
 
 # setup and hold repair on the extracted wires of the routed design
 $(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/5_route.odb FORCE
-	scripts/stamp.sh $@ $< flow/setup.tcl flow/slvt.tcl flow/extract.tcl flow/eco.tcl flow/report.tcl \
-	  constraints/verden_sra.func.sdc constraints/verden_sra.common.sdc
+	scripts/stamp.sh $@ $< flow/setup.tcl flow/slvt.tcl flow/clock_wires.tcl flow/clock_spacing.tcl flow/extract.tcl \
+	  flow/eco.tcl flow/report.tcl constraints/verden_sra.func.sdc constraints/verden_sra.common.sdc
 
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/eco.stamp $(FAST_LIBS)
 	ODB=$(FLOW_DIR)/5_route.odb SPEF=$(FLOW_DIR)/5_route.spef $(OPENROAD) flow/extract.tcl 2>&1 | \

@@ -534,7 +534,7 @@ Clock routing
      - Rule
    * - Above the leaves: port nets, trunks, strip-macro trunk and branches, tree levels, clock-gate inputs
      - M4-M7
-     - twice the minimum spacing on every layer
+     - twice the minimum spacing on M4-M7, the minimum at pin access on M2 and M3
    * - Leaves: nets that reach a register or macro clock pin, the strip pair nets among them
      - M2-M7
      - default width and spacing
@@ -548,8 +548,9 @@ signal wires beside them. The width is left at the minimum, because the insertio
 it. The global router gives every net that reaches a register or macro clock pin the signal layers and has no
 narrower range for such nets, so the leaves take M2 to M7, and the spacing rule is kept off them to leave the dense
 lower layers their tracks. The floorplan rule script checks on the routed database that every net above the leaves
-carries the rule and lies on M4 to M7, apart from pin access within 2 um of its pins, and that every leaf lies on M2
-to M7.
+carries the rule and lies on M4 to M7, apart from pin access within 2 um of its pins, that every leaf lies on M2 to
+M7, and that on M4 to M7 every wire and via of a net above the leaves keeps the rule's spacing from the wires, vias
+and straps of every other net.
 
 The detailed router treats a guide's layers as a cost and not as a bound, so the layer range alone does not hold the
 upper nets to M4-M7. Routed with the signals (run 34) they kept 48 runs on M2 and M3 away from their pins, and routed
@@ -561,6 +562,16 @@ and only its own windows open (the clock repair, at most three passes, run 38). 
 wire is written again as FIXED, because the router rips up a ROUTED net that takes part in a violation and did so
 after its third pass in run 36. The router keeps the design that it read at its first call in a session, so the clock
 pass, each repair pass and the signal route run in OpenROAD sessions of their own (run 37).
+
+The router holds another net's wire only to the layer's spacing from a FIXED wire, and applies a rule's spacing only
+to the net that it is routing. In run 40 the signal route left 27 short runs of upper nets on M4 and M5, each within
+2 um of its own pins, at the minimum spacing from a signal wire. For the signal route each upper wire and via on M4 to
+M7 is therefore surrounded by an obstruction that reaches the difference between the rule's spacing and the layer's,
+so that a wire that keeps the layer's spacing from the obstruction keeps the rule's spacing from the clock wire. An
+obstruction that would come within the layer's spacing of another net's pin is left out, so that the pin stays
+reachable, and the obstructions are removed before the database is written. The ECO stage does the same for its
+incremental route. On M2 and M3 the upper nets reach their pins inside the 1 um windows, and there the signal wires
+keep the layer's spacing from them, as a rule tapered at its pins would.
 
 ================================================================  ======  ============
 Target                                                            Limit   Corner

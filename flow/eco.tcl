@@ -1,6 +1,8 @@
 set corners {slow fast}
 source flow/setup.tcl
 source flow/slvt.tcl
+source flow/clock_wires.tcl
+source flow/clock_spacing.tcl
 read_db $flow_dir/5_route.odb
 set ::clock_tree_built 1
 read_constraints constraints/verden_sra.func.sdc
@@ -178,12 +180,17 @@ if {$hold < $hold_margin} {
   global_route -end_incremental -allow_congestion
   puts "eco: [llength $added] hold buffers, [dict size $rerouted] nets routed again"
 
-  # The router takes 12 threads, as in the routing stage, so that the run repeats.
+  # The router takes 12 threads, as in the routing stage, so that the run repeats. The clock wires are kept clear
+  # by the rule's spacing, as in the signal route.
+  set keepouts [clock_keepouts [upper_clock_nets] M4 M7]
   set_thread_count 12
   detailed_route \
     -droute_end_iter 64 \
     -output_drc $flow_dir/reports/5_3_eco_drc.rpt \
     -verbose 1
+  foreach keepout $keepouts {
+    odb::dbObstruction_destroy $keepout
+  }
   if {[file size $flow_dir/reports/5_3_eco_drc.rpt] > 0} {
     error "eco: routing violations after the hold buffers, in reports/5_3_eco_drc.rpt"
   }

@@ -569,6 +569,184 @@ rule "clock routing" {
   }
 }
 
+# metal of a net's wires on the routing levels low to high, as {layer left bottom right top}: segments, patches, the
+# metal of each via, and special wires
+proc via_rects {via x y low high} {
+  set rects {}
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= $low && [$layer getRoutingLevel] <= $high} {
+      lappend rects [list $layer [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] \
+        [expr {$y + [$box yMax]}]]
+    }
+  }
+  return $rects
+}
+
+proc metal_rects {net low high} {
+  set rects {}
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set iterator [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set path_shape [odb::new_dbWirePathShape]
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set boxes [$via getBoxes]
+          set x [expr {[$shape xMin] - [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]}]
+          set y [expr {[$shape yMin] - [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]}]
+          lappend rects {*}[via_rects $via $x $y $low $high]
+        } else {
+          set layer [$shape getTechLayer]
+          if {[$layer getRoutingLevel] >= $low && [$layer getRoutingLevel] <= $high} {
+            lappend rects [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          }
+        }
+      }
+    }
+    odb::delete_dbWirePathItr $iterator
+    odb::delete_dbWirePath $path
+    odb::delete_dbWirePathShape $path_shape
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        lappend rects {*}[via_rects $via {*}[$box getViaXY] $low $high]
+      } else {
+        set layer [$box getTechLayer]
+        if {[$layer getRoutingLevel] >= $low && [$layer getRoutingLevel] <= $high} {
+          lappend rects [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  return $rects
+}
+
+# clock rule spacing
+# On the clock layers every wire and via of a clock net above the leaves keeps the rule's spacing, at least twice the
+# layer's, from the wires, vias and special wires of every other net. Pins are not counted. On M2 and M3, within the
+# pin windows, the rule is tapered to the layer's spacing, which the sign-off routing check holds.
+rule "clock spacing" {
+  set routed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      set routed 1
+      break
+    }
+  }
+  if {!$routed} {
+    list 1 "database not routed, spacing not checked"
+  } else {
+    set rule [$block findNonDefaultRule clock_trunk]
+    if {$rule eq "NULL"} {
+      error "no clock rule in the database"
+    }
+    set low $clock_low
+    set high $clock_high
+    set square [ord::microns_to_dbu 2.0]
+    set problems {}
+    set required {}
+    set reach 0
+    for {set level $low} {$level <= $high} {incr level} {
+      set layer [$tech findRoutingLayer $level]
+      set spacing [[$rule getLayerRule $layer] getSpacing]
+      dict set required [$layer getName] $spacing
+      set reach [expr {max($reach, $spacing)}]
+      if {$spacing < 2 * [$layer getSpacing]} {
+        lappend problems "rule spacing [microns $spacing] um on [$layer getName]"
+      }
+    }
+
+    # upper nets' metal in squares of 2 um
+    set upper {}
+    set clock_metal {}
+    foreach net [clock_net_list] {
+      set leaf 0
+      foreach term [$net getITerms] {
+        set master [[$term getInst] getMaster]
+        if {[$term isInputSignal] && [[$term getMTerm] getSigType] eq "CLOCK" && [$master isSequential] &&
+            ![string match ICG* [$master getName]]} {
+          set leaf 1
+        }
+      }
+      if {$leaf} continue
+      dict set upper [$net getName] 1
+      foreach rect [metal_rects $net $low $high] {
+        lassign $rect layer left bottom right top
+        lappend rect [$net getName]
+        for {set x [expr {$left / $square}]} {$x <= $right / $square} {incr x} {
+          for {set y [expr {$bottom / $square}]} {$y <= $top / $square} {incr y} {
+            dict lappend clock_metal "[$layer getName] $x $y" $rect
+          }
+        }
+      }
+    }
+
+    # every net's metal against the metal of the other nets among them
+    set closest {}
+    set breaks 0
+    set compared 0
+    foreach net [$block getNets] {
+      foreach rect [metal_rects $net $low $high] {
+        lassign $rect layer left bottom right top
+        set name [$layer getName]
+        set seen {}
+        for {set x [expr {($left - $reach) / $square}]} {$x <= ($right + $reach) / $square} {incr x} {
+          for {set y [expr {($bottom - $reach) / $square}]} {$y <= ($top + $reach) / $square} {incr y} {
+            if {![dict exists $clock_metal "$name $x $y"]} continue
+            foreach clock_rect [dict get $clock_metal "$name $x $y"] {
+              if {[dict exists $seen $clock_rect]} continue
+              dict set seen $clock_rect 1
+              lassign $clock_rect -> clock_left clock_bottom clock_right clock_top clock_net
+              if {$clock_net eq [$net getName]} continue
+              set dx [expr {max(0, $clock_left - $right, $left - $clock_right)}]
+              set dy [expr {max(0, $clock_bottom - $top, $bottom - $clock_top)}]
+              set distance [expr {sqrt(double($dx) * $dx + double($dy) * $dy)}]
+              incr compared
+              if {![dict exists $closest $name] || $distance < [dict get $closest $name]} {
+                dict set closest $name $distance
+              }
+              if {$distance < [dict get $required $name]} {
+                incr breaks
+                if {[llength $problems] < 5} {
+                  lappend problems [format "%s to %s %.0f nm on %s at %s %s" $clock_net [$net getName] \
+                    [expr {1000.0 * $distance / [$block getDefUnits]}] $name [microns $left] [microns $bottom]]
+                }
+              }
+            }
+          }
+        }
+      }
+    }
+    set figures [lmap name [dict keys $required] {
+      if {![dict exists $closest $name]} {
+        format "%s rule %.0f nm, no other metal near" $name [expr {1000.0 * [dict get $required $name] / [$block getDefUnits]}]
+      } else {
+        format "%s rule %.0f nm, closest %.0f nm" $name [expr {1000.0 * [dict get $required $name] / [$block getDefUnits]}] \
+          [expr {1000.0 * [dict get $closest $name] / [$block getDefUnits]}]
+      }
+    }]
+    if {![dict size $upper]} {
+      lappend problems "no clock net above the leaves"
+    }
+    list [expr {![llength $problems]}] \
+      "[dict size $upper] upper nets, $compared pairs, $breaks closer than the rule; [join $figures {, }]\
+        [join $problems {, }]"
+  }
+}
+
 rule "supply pins" {
   set problems {}
   set pin_counts {}

@@ -59,6 +59,42 @@ switch $::env(DEFECT) {
       break
     }
   }
+  clock_spacing {
+    foreach net [$block getNets] {
+      set rule [$net getNonDefaultRule]
+      if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} break
+    }
+    set longest {}
+    set iterator [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set path_shape [odb::new_dbWirePathShape]
+    $iterator begin [$net getWire]
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia] || [[$shape getTechLayer] getRoutingLevel] < 4} continue
+        set length [expr {max([$shape getDX], [$shape getDY])}]
+        if {![llength $longest] || $length > [lindex $longest 0]} {
+          set longest [list $length [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+    lassign $longest length layer left bottom right top
+    set offset [expr {[$layer getWidth] + [$layer getSpacing]}]
+    set encoder [odb::new_dbWireEncoder]
+    $encoder begin [odb::dbWire_create [odb::dbNet_create $block spacing_probe]]
+    $encoder newPath $layer ROUTED
+    if {$right - $left > $top - $bottom} {
+      set y [expr {($bottom + $top) / 2 + $offset}]
+      $encoder addPoint [expr {$left + $offset}] $y
+      $encoder addPoint [expr {$right - $offset}] $y
+    } else {
+      set x [expr {($left + $right) / 2 + $offset}]
+      $encoder addPoint $x [expr {$bottom + $offset}]
+      $encoder addPoint $x [expr {$top - $offset}]
+    }
+    $encoder end
+  }
   open_si {
     foreach inst [$block getInsts] {
       if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -80,5 +116,6 @@ defect open_si 'scan stitching'
 if [ "${ROUTED-0}" = 1 ]; then
   defect clock_rule 'clock routing'
   defect clock_layer 'clock routing'
+  defect clock_spacing 'clock spacing'
 fi
 verdict
