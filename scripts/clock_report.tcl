@@ -241,6 +241,29 @@ set failed [catch {
   }
   line ""
 
+  # macro clock pins
+  # The strip macros have a tree of their own, which must bring its eight pins to one arrival.
+  line [format "%-9s %-6s %6s %8s %8s %8s" macros corner pins min max spread]
+  foreach {group master} {strip fakeram_256x128 transpose fakeram7_64x256} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] ne $master} continue
+      set name [string map {\\ {}} [$inst getName]]
+      if {![dict exists $owners clk_core $name]} {
+        error "no clk_core arrival at macro $name"
+      }
+      lappend pins [dict get $owners clk_core $name]
+    }
+    if {![llength $pins]} {
+      error "no $master macros"
+    }
+    foreach corner $corners {
+      lassign [stats [lmap pin $pins {dict get $sinks clk_core $pin $corner}]] low mean high
+      line [format "%-9s %-6s %6d %8.1f %8.1f %8.1f" $group $corner [llength $pins] $low $high [expr {$high - $low}]]
+    }
+  }
+  line ""
+
   # checks
   lassign [dict get $insertion clk_core slow] latest skew
   check "clk_core insertion delay, slow" [expr {$latest <= $insertion_limit}] \
