@@ -570,8 +570,10 @@ M7 is therefore surrounded by an obstruction that reaches the difference between
 so that a wire that keeps the layer's spacing from the obstruction keeps the rule's spacing from the clock wire. An
 obstruction that would come within the layer's spacing of another net's pin is left out, so that the pin stays
 reachable, and the obstructions are removed before the database is written. The ECO stage does the same for its
-incremental route. On M2 and M3 the upper nets reach their pins inside the 1 um windows, and there the signal wires
-keep the layer's spacing from them, as a rule tapered at its pins would.
+incremental route. With them (run 42) no wire or via of another net lies closer to an upper net on M4 to M7 than the
+rule allows, and the signal route needed no more passes than before. On M2 and M3 the upper nets reach their pins
+inside the 1 um windows, and there the signal wires keep the layer's spacing from them, as a rule tapered at its pins
+would.
 
 ================================================================  ======  ============
 Target                                                            Limit   Corner

@@ -66,6 +66,8 @@ Run  Date   Commit   Stage reached              Cells    Setup WNS  TNS       Ho
 40   12-22  f40cfed  route, ECO, sign-off FAIL  69,584   +18.0 ps   0         +12.5 ps  0         0    8,471     r040_clean_route_sessions
                      (rebuilt views only)
 41   12-22  d5162a0  release sign-off PASS      69,584   +18.0 ps   0         +12.5 ps  0         0    8,471     r041_release
+42   12-23  204a48a  sign-off PASS, clock       69,584   +17.1 ps   0         +13.7 ps  0         0    8,471     r042_clock_spacing
+                     keep-outs in the route
 ===  =====  =======  =========================  =======  =========  ========  ========  ========  ===  ========  ======================
 
 Runs 3 to 6 used the TILE = 32 netlist of run 2, elaborated from RTL that still sized the tap table for 64 taps. Runs 7
@@ -96,4 +98,6 @@ the signal route ended. Run 40 is one ``make signoff`` on a clean clone of f40cf
 rebuilt check failed, because the committed views were still run 34's, and the views were then renewed from its build.
 Run 41 built d5162a0 from a clean clone with an empty build folder and gave SIGNOFF PASS under the release bars, in a
 second make call on the same build, because the sign-off command does not take ``--release`` and ``--record``
-together. It is release 1.0.
+together. It is release 1.0. Run 42 is a clean clone with an empty build folder, built to the clock pass at 7b9ca33
+and from the signal route on at a9efdcf, which adds the clock keep-outs and changes no earlier stage's inputs. Its
+sign-off with the record ran at 204a48a, which renews the timing models from its build.
