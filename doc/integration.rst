@@ -5,8 +5,9 @@ Verden-SRA integration notes
 ``verden_sra`` is one slice of the camera back-end's super-resolution accumulator, handed to the top level as a hard
 block. This document gives what the top needs to place, clock, power and time it. The behaviour at the ports is in the
 Verden-SRA interface specification, and the internal design in the Verden-SRA block specification. Every figure below
-comes from run 41, the release run of release 1.0: one build of commit d5162a0 from a clean clone with an empty build
-folder, signed off under the release bars with ``SIGNOFF PASS``. The release notes give the checksums of the views.
+comes from run 42, the run of release 1.1: one build from a clean clone with an empty build folder, signed off with
+``SIGNOFF PASS`` at commit 204a48a and under the release bars at commit e946ee5. The release notes give the checksums
+of the views.
 The strip-buffer and transpose macros have typical-only timing and power models, so every figure that rests on them
 (macro paths, their clock pins and the power) is an estimate.
 
@@ -34,8 +35,8 @@ verden_sra.spef      no         parasitics extracted with the platform's rules
 
 ``make liberty-check`` times each model in a small top that instantiates it, under the block's own constraints, and
 compares every port's figures with the routed block's at the same corner. It fails past 18.18 ps, which is 2% of the
-clk_core period and the bar that sign-off's run record puts on a slack. In run 41 the largest difference was
-12.7 ps at SS (``pix_data[7]``, latest clock-to-output) and 10.3 ps at FF (``scan_out[4]``,
+clk_core period and the bar that sign-off's run record puts on a slack. In run 42 the largest difference was
+12.9 ps at SS (``pix_data[7]``, latest clock-to-output) and 10.1 ps at FF (``scan_out[4]``,
 earliest clock-to-output).
 
 The models leave out the following, which the top must cover by margin or by timing the block flat.
@@ -91,21 +92,22 @@ Clock
 The top balances all 32 slices and the front end on one tree, and the port budgets of the interface specification
 count from the mean clock arrival at the registers. The top should therefore balance the block at its mean arrival,
 not at its latest sink. The mean arrivals below are sign-off's, from each clock pin. The latest sink and the skew, over
-the registers and the macro clock pins, are from ``make clock-report`` (runs/r041_clock_report.txt).
+the registers and the macro clock pins, are from ``make clock-report`` (runs/r042_clock_report.txt).
 
 =============================  ===========  ===========  ===========
 Figure                         SS           TT           FF
 =============================  ===========  ===========  ===========
-clk_core mean arrival          281.6 ps     209.8 ps     169.1 ps
-clk_core latest sink           324.8 ps     -            196.3 ps
-clk_core skew                  55.5 ps      -            37.0 ps
-clk_fabric mean arrival        72.0 ps      53.4 ps      42.6 ps
+clk_core mean arrival          278.7 ps     207.8 ps     167.5 ps
+clk_core latest sink           322.6 ps     -            194.6 ps
+clk_core skew                  57.8 ps      -            38.1 ps
+clk_fabric mean arrival        71.1 ps      52.8 ps      42.1 ps
 =============================  ===========  ===========  ===========
 
 The limits are 350 ps of insertion delay and 80 ps of skew at SS. ``clk_core`` runs at 909 ps in the functional mode
 and 10 ns in shift mode, ``clk_fabric`` at 2.5 ns and 10 ns, and the two are asynchronous. Clock nets above the leaves
-are routed on M4 to M7 at twice the minimum spacing, apart from pin access within 2 um of their pins, and the
-leaves on M2 to M7.
+are routed on M4 to M7 at twice the minimum spacing, apart from pin access within 2 um of their pins, where they
+keep the minimum spacing on M2 and M3, and the leaves on M2 to M7. No other wire of the block comes nearer to them on
+M4 to M7 than twice the minimum spacing.
 
 
 Power
@@ -117,7 +119,7 @@ VDD and VSS 25 um apart: 18 sites for VDD and 15 for VSS, each fed at five point
 must place bumps of that size at that pitch or closer, or repeat the analysis.
 
 =====================================  ==================
-Figure                                 Run 41
+Figure                                 Run 42
 =====================================  ==================
 Power at the workload (estimate)       73.2 mW
 of which macros (estimate)             49.9 mW
@@ -140,12 +142,12 @@ all paths of the mode.
 ======  ======  ===========  ===========
 Mode    Corner  Setup slack  Hold slack
 ======  ======  ===========  ===========
-func    SS      +18.0 ps     +27.6 ps
-func    TT      +170.3 ps     +19.4 ps
-func    FF      +219.9 ps     +12.5 ps
-shift   SS      +432.8 ps     +27.6 ps
-shift   TT      +548.2 ps     +19.4 ps
-shift   FF      +607.5 ps     +12.5 ps
+func    SS      +17.1 ps     +28.7 ps
+func    TT      +166.8 ps     +20.0 ps
+func    FF      +215.7 ps     +13.7 ps
+shift   SS      +431.6 ps     +28.7 ps
+shift   TT      +550.1 ps     +20.0 ps
+shift   FF      +609.4 ps     +13.7 ps
 ======  ======  ===========  ===========
 
 The block keeps 10 ps of setup at SS and 10 ps of hold at FF for what the top adds when it times the block flat

@@ -73,7 +73,16 @@ build (commit 204a48a), rebuilt nothing and gave::
    N/A   record       14 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS verden_sra: 30 passed; not applicable: frozen, antenna, levels, record
 
-The routing check's note is the gap that the ``clock spacing`` rule covers. The floorplan, scan, slice, clock-routing
+The routing check's note is the gap that the ``clock spacing`` rule covers. The DRC deck ran, as in every earlier run,
+on 85 of the die's 425 windows of 10 um, the share that the command takes on a die of this size.
+
+After the record and the documents were committed (e946ee5), ``signoff run signoff/verden_sra.toml --release -j 14``
+on the same build compared the 14 recorded figures with that record, all equal, and gave::
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS verden_sra: 31 passed; not applicable: frozen, antenna, levels
+
+This is release 1.1. The own checks were not run again in that call, since none of their scripts or inputs changed. The floorplan, scan, slice, clock-routing
 and clock-spacing rules, scan shift through all 16 chains, the four-state reset simulation, the clock report, the cell
 share and the Liberty check passed beside it, and each failed on its bad input. The record changed in four figures:
 setup slack, hold slack, power and wire length. The LEF, the SDC and the netlist are byte for byte run 41's, and the

@@ -100,4 +100,5 @@ Run 41 built d5162a0 from a clean clone with an empty build folder and gave SIGN
 second make call on the same build, because the sign-off command does not take ``--release`` and ``--record``
 together. It is release 1.0. Run 42 is a clean clone with an empty build folder, built to the clock pass at 7b9ca33
 and from the signal route on at a9efdcf, which adds the clock keep-outs and changes no earlier stage's inputs. Its
-sign-off with the record ran at 204a48a, which renews the timing models from its build.
+sign-off with the record ran at 204a48a, which renews the timing models from its build, and its release sign-off at
+e946ee5. It is release 1.1.
