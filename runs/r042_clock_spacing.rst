@@ -73,8 +73,15 @@ build (commit 204a48a), rebuilt nothing and gave::
    N/A   record       14 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS verden_sra: 30 passed; not applicable: frozen, antenna, levels, record
 
-The routing check's note is the gap that the ``clock spacing`` rule covers. The DRC deck ran, as in every earlier run,
-on 85 of the die's 425 windows of 10 um, the share that the command takes on a die of this size.
+The routing check's note is the gap that the ``clock spacing`` rule covers. The floorplan, scan, slice,
+clock-routing and clock-spacing rules, scan shift through all 16 chains, the four-state reset simulation, the clock
+report, the cell share and the Liberty check passed beside it, and each failed on its bad input. The record changed in
+four figures: setup slack, hold slack, power and wire length. The LEF, the SDC and the netlist are byte for byte run
+41's, and the two timing models changed with the signal wires.
+
+The DRC deck ran, as in run 41, on 85 of the die's 425 windows of 10 um, the share that the command takes on a die of
+this size. It judged no marker, and found 56,164 markers in 15 rules that stock blocks break too, against 55,513 in 14
+rules in run 41. Which rule is new was not found, because run 41's marker file was lost with its build folder.
 
 After the record and the documents were committed (e946ee5), ``signoff run signoff/verden_sra.toml --release -j 14``
 on the same build compared the 14 recorded figures with that record, all equal, and gave::
@@ -82,11 +89,7 @@ on the same build compared the 14 recorded figures with that record, all equal, 
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS verden_sra: 31 passed; not applicable: frozen, antenna, levels
 
-This is release 1.1. The own checks were not run again in that call, since none of their scripts or inputs changed. The floorplan, scan, slice, clock-routing
-and clock-spacing rules, scan shift through all 16 chains, the four-state reset simulation, the clock report, the cell
-share and the Liberty check passed beside it, and each failed on its bad input. The record changed in four figures:
-setup slack, hold slack, power and wire length. The LEF, the SDC and the netlist are byte for byte run 41's, and the
-two timing models changed with the signal wires.
+This is release 1.1. The own checks were not run again in that call, since none of their scripts or inputs changed.
 
 Figures
 =======
@@ -116,7 +119,9 @@ Wire length                                 438,878 um        439,248 um
 
 The clock wires above the leaves are the same in both runs, so the changes in insertion delay and skew come from the
 leaf wires and the signal wires beside the clock nets, which the signal route laid out differently. The strip-macro
-spread is now a line of the clock report. Run 41's came from a diagnosis script outside the repository.
+spread is now a line of the clock report. Run 41's came from a diagnosis script outside the repository. The layout
+picture, drawn again from run 42's final database, is byte for byte the committed one, because it shows cells and
+macros and no wires.
 
 Not checked
 ===========
