@@ -563,8 +563,8 @@ wire is written again as FIXED, because the router rips up a ROUTED net that tak
 after its third pass in run 36. The router keeps the design that it read at its first call in a session, so the clock
 pass, each repair pass and the signal route run in OpenROAD sessions of their own (run 37).
 
-The router holds another net's wire only to the layer's spacing from a FIXED wire, and applies a rule's spacing only
-to the net that it is routing. In run 40 the signal route left 27 short runs of upper nets on M4 and M5, each within
+The router holds another net's wire only to the layer's spacing from a FIXED wire, because it applies a rule's
+spacing only to wires that are not fixed. In run 40 the signal route left 27 short runs of upper nets on M4 and M5, each within
 2 um of its own pins, at the minimum spacing from a signal wire. For the signal route each upper wire and via on M4 to
 M7 is therefore surrounded by an obstruction that reaches the difference between the rule's spacing and the layer's,
 so that a wire that keeps the layer's spacing from the obstruction keeps the rule's spacing from the clock wire. An

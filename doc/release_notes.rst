@@ -36,12 +36,9 @@ The SHA-256 of each view that run 42 built, in the format of ``sha256sum``::
    02810441dcad87ae9ff2985b51a1f550ca320be43e5c5fbb82e99852470781c1  verden_sra.spef
    2ff4c8e7e4ea8e0a95472255c627349b564c0440c949b684f82b8bd22e407361  verden_sra.sdc
 
-The four text views are byte for byte the ones committed in ``views/``. The GDS holds the time at which it was written
-in its library and structure dates, and the SPEF in its ``*DATE`` line, so a build from the release commit gives them
-other checksums even where the content is the same. The netlist of run 42 is byte for byte that of run 41.
-
-``make views`` wrote the hand-off views into ``build/flow/views``. The integration notes list them under Views, with
-what each contains and whether it is committed, and give the figures of run 42.
+The four text views are byte for byte the ones committed in ``views/``, and the netlist is byte for byte run 41's. The
+contents and the timestamps in the GDS and SPEF are as described for release 1.0 below. The integration notes give the
+figures of run 42.
 
 
 Release 1.0

@@ -4,8 +4,8 @@ Run 42: clock rule spacing kept by keep-outs in the signal route
 
 Run 40's record found 27 short runs of upper clock nets on M4 and M5, each within 2 um of its own pins, at the minimum
 spacing of 24 nm from a signal wire, where the clock rule asks for 48 nm. The cause is in the detailed router: it
-reads a net whose wire is FIXED as fixed shapes, and its spacing check applies a non-default rule's spacing only to the
-shapes of the net being routed. In the signal route the clock wires are fixed, so a signal wire beside them was held
+reads a net whose wire is FIXED as fixed shapes, and its spacing check applies a non-default rule's spacing only to
+shapes that are not fixed. In the signal route the clock wires are fixed, so a signal wire beside them was held
 to the layer's spacing alone. The router's own taper, which drops the rule near a pin, covers only the access layer
 and the one above it within three tracks, so it does not explain runs on M4 and M5.
 
