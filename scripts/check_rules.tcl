@@ -634,10 +634,37 @@ proc metal_rects {net low high} {
   return $rects
 }
 
+# pin metal on the routing levels low to high: the net's macro pins and block pins
+# Standard-cell pins lie on M1 only, so they are not read.
+proc pin_rects {iterms bterms low high} {
+  set rects {}
+  foreach iterm $iterms {
+    if {![[[$iterm getInst] getMaster] isBlock]} continue
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= $low && [$layer getRoutingLevel] <= $high} {
+        lappend rects [list $layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      }
+    }
+  }
+  foreach bterm $bterms {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        if {[$layer getRoutingLevel] >= $low && [$layer getRoutingLevel] <= $high} {
+          lappend rects [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  return $rects
+}
+
 # clock rule spacing
 # On the clock layers every wire and via of a clock net above the leaves keeps the rule's spacing, at least twice the
-# layer's, from the wires, vias and special wires of every other net. Pins are not counted. On M2 and M3, within the
-# pin windows, the rule is tapered to the layer's spacing, which the sign-off routing check holds.
+# layer's, from the wires, vias, special wires, macro pins and block pins of every other net, and from unconnected
+# macro pins. On M2 and M3, within the pin windows, the rule is tapered to the layer's spacing, which the sign-off
+# routing check holds.
 rule "clock spacing" {
   set routed 0
   foreach net [$block getNets] {
@@ -694,12 +721,29 @@ rule "clock spacing" {
       }
     }
 
-    # every net's metal against the metal of the other nets among them
+    # every net's metal and pins against the metal of the other nets among them
+    set open_pins {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] eq "NULL"} {
+            lappend open_pins $iterm
+          }
+        }
+      }
+    }
     set closest {}
     set breaks 0
     set compared 0
-    foreach net [$block getNets] {
-      foreach rect [metal_rects $net $low $high] {
+    foreach net [concat [$block getNets] unconnected] {
+      if {$net eq "unconnected"} {
+        set net_name "unconnected pin"
+        set rects [pin_rects $open_pins {} $low $high]
+      } else {
+        set net_name [$net getName]
+        set rects [concat [metal_rects $net $low $high] [pin_rects [$net getITerms] [$net getBTerms] $low $high]]
+      }
+      foreach rect $rects {
         lassign $rect layer left bottom right top
         set name [$layer getName]
         set seen {}
@@ -710,7 +754,7 @@ rule "clock spacing" {
               if {[dict exists $seen $clock_rect]} continue
               dict set seen $clock_rect 1
               lassign $clock_rect -> clock_left clock_bottom clock_right clock_top clock_net
-              if {$clock_net eq [$net getName]} continue
+              if {$clock_net eq $net_name} continue
               set dx [expr {max(0, $clock_left - $right, $left - $clock_right)}]
               set dy [expr {max(0, $clock_bottom - $top, $bottom - $clock_top)}]
               set distance [expr {sqrt(double($dx) * $dx + double($dy) * $dy)}]
@@ -721,7 +765,7 @@ rule "clock spacing" {
               if {$distance < [dict get $required $name]} {
                 incr breaks
                 if {[llength $problems] < 5} {
-                  lappend problems [format "%s to %s %.0f nm on %s at %s %s" $clock_net [$net getName] \
+                  lappend problems [format "%s to %s %.0f nm on %s at %s %s" $clock_net $net_name \
                     [expr {1000.0 * $distance / [$block getDefUnits]}] $name [microns $left] [microns $bottom]]
                 }
               }

@@ -14,6 +14,30 @@ check() {
 
 # defects, each with the rule that must catch it
 cat >"$work/defect.tcl" <<'EOF'
+# the longest segment on M4 or above of the first net with the clock rule, as {layer left bottom right top}
+proc longest_clock_segment {block} {
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} break
+  }
+  set longest {}
+  set iterator [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  $iterator begin [$net getWire]
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia] || [[$shape getTechLayer] getRoutingLevel] < 4} continue
+      set length [expr {max([$shape getDX], [$shape getDY])}]
+      if {![llength $longest] || $length > [lindex $longest 0]} {
+        set longest [list $length [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return [lrange $longest 1 end]
+}
+
 read_db $::env(GOOD_ODB)
 set block [ord::get_db_block]
 switch $::env(DEFECT) {
@@ -60,26 +84,7 @@ switch $::env(DEFECT) {
     }
   }
   clock_spacing {
-    foreach net [$block getNets] {
-      set rule [$net getNonDefaultRule]
-      if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} break
-    }
-    set longest {}
-    set iterator [odb::new_dbWirePathItr]
-    set path [odb::new_dbWirePath]
-    set path_shape [odb::new_dbWirePathShape]
-    $iterator begin [$net getWire]
-    while {[$iterator getNextPath $path]} {
-      while {[$iterator getNextShape $path_shape]} {
-        set shape [odb::dbWirePathShape_shape_get $path_shape]
-        if {[$shape isVia] || [[$shape getTechLayer] getRoutingLevel] < 4} continue
-        set length [expr {max([$shape getDX], [$shape getDY])}]
-        if {![llength $longest] || $length > [lindex $longest 0]} {
-          set longest [list $length [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        }
-      }
-    }
-    lassign $longest length layer left bottom right top
+    lassign [longest_clock_segment $block] layer left bottom right top
     set offset [expr {[$layer getWidth] + [$layer getSpacing]}]
     set encoder [odb::new_dbWireEncoder]
     $encoder begin [odb::dbWire_create [odb::dbNet_create $block spacing_probe]]
@@ -94,6 +99,19 @@ switch $::env(DEFECT) {
       $encoder addPoint $x [expr {$top - $offset}]
     }
     $encoder end
+  }
+  clock_pin {
+    lassign [longest_clock_segment $block] layer left bottom right top
+    set near [expr {[$layer getSpacing]}]
+    set far [expr {$near + [$layer getWidth]}]
+    set net [odb::dbNet_create $block pin_probe]
+    set pin [odb::dbBPin_create [odb::dbBTerm_create $net pin_probe]]
+    if {$right - $left > $top - $bottom} {
+      odb::dbBox_create $pin $layer $left [expr {$top + $near}] $right [expr {$top + $far}]
+    } else {
+      odb::dbBox_create $pin $layer [expr {$right + $near}] $bottom [expr {$right + $far}] $top
+    }
+    $pin setPlacementStatus PLACED
   }
   open_si {
     foreach inst [$block getInsts] {
@@ -117,5 +135,6 @@ if [ "${ROUTED-0}" = 1 ]; then
   defect clock_rule 'clock routing'
   defect clock_layer 'clock routing'
   defect clock_spacing 'clock spacing'
+  defect clock_pin 'clock spacing'
 fi
 verdict
