@@ -660,11 +660,92 @@ proc pin_rects {iterms bterms low high} {
   return $rects
 }
 
+# other metal near the upper clock nets
+# The upper nets' metal on levels low to high is binned in squares of 2 um, and every net's metal and pins, and the
+# unconnected macro pins, are measured against it. Returns {compared closest breaks samples}: the pairs measured, the
+# closest distance by layer, the pairs nearer than the layer's spacing in required, and up to five of those.
+proc clock_neighbours {upper low high required} {
+  set block [ord::get_db_block]
+  set square [ord::microns_to_dbu 2.0]
+  set reach [tcl::mathfunc::max {*}[dict values $required]]
+  set clock_metal {}
+  foreach net $upper {
+    foreach rect [metal_rects $net $low $high] {
+      lassign $rect layer left bottom right top
+      lappend rect [$net getName]
+      for {set x [expr {$left / $square}]} {$x <= $right / $square} {incr x} {
+        for {set y [expr {$bottom / $square}]} {$y <= $top / $square} {incr y} {
+          dict lappend clock_metal "[$layer getName] $x $y" $rect
+        }
+      }
+    }
+  }
+
+  set open_pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL"} {
+          lappend open_pins $iterm
+        }
+      }
+    }
+  }
+  set closest {}
+  set breaks 0
+  set compared 0
+  set samples {}
+  foreach net [concat [$block getNets] unconnected] {
+    if {$net eq "unconnected"} {
+      set net_name "unconnected pin"
+      set rects [pin_rects $open_pins {} $low $high]
+    } else {
+      set net_name [$net getName]
+      set rects [concat [metal_rects $net $low $high] [pin_rects [$net getITerms] [$net getBTerms] $low $high]]
+    }
+    foreach rect $rects {
+      lassign $rect layer left bottom right top
+      set name [$layer getName]
+      set seen {}
+      for {set x [expr {($left - $reach) / $square}]} {$x <= ($right + $reach) / $square} {incr x} {
+        for {set y [expr {($bottom - $reach) / $square}]} {$y <= ($top + $reach) / $square} {incr y} {
+          if {![dict exists $clock_metal "$name $x $y"]} continue
+          foreach clock_rect [dict get $clock_metal "$name $x $y"] {
+            if {[dict exists $seen $clock_rect]} continue
+            dict set seen $clock_rect 1
+            lassign $clock_rect -> clock_left clock_bottom clock_right clock_top clock_net
+            if {$clock_net eq $net_name} continue
+            set dx [expr {max(0, $clock_left - $right, $left - $clock_right)}]
+            set dy [expr {max(0, $clock_bottom - $top, $bottom - $clock_top)}]
+            set distance [expr {sqrt(double($dx) * $dx + double($dy) * $dy)}]
+            incr compared
+            if {![dict exists $closest $name] || $distance < [dict get $closest $name]} {
+              dict set closest $name $distance
+            }
+            if {$distance < [dict get $required $name]} {
+              incr breaks
+              if {[llength $samples] < 5} {
+                lappend samples [format "%s to %s %.0f nm on %s at %s %s" $clock_net $net_name \
+                  [expr {1000.0 * $distance / [$block getDefUnits]}] $name [microns $left] [microns $bottom]]
+              }
+            }
+          }
+        }
+      }
+    }
+  }
+  list $compared $closest $breaks $samples
+}
+
+proc nanometres {value} {
+  format %.0f [expr {1000.0 * $value / [[ord::get_db_block] getDefUnits]}]
+}
+
 # clock rule spacing
 # On the clock layers every wire and via of a clock net above the leaves keeps the rule's spacing, at least twice the
 # layer's, from the wires, vias, special wires, macro pins and block pins of every other net, and from unconnected
 # macro pins. On M2 and M3, within the pin windows, the rule is tapered to the layer's spacing, which the sign-off
-# routing check holds.
+# routing check holds, so the metal nearer there than twice the layer's spacing is counted but not judged.
 rule "clock spacing" {
   set routed 0
   foreach net [$block getNets] {
@@ -680,25 +761,23 @@ rule "clock spacing" {
     if {$rule eq "NULL"} {
       error "no clock rule in the database"
     }
-    set low $clock_low
-    set high $clock_high
-    set square [ord::microns_to_dbu 2.0]
     set problems {}
     set required {}
-    set reach 0
-    for {set level $low} {$level <= $high} {incr level} {
+    for {set level $clock_low} {$level <= $clock_high} {incr level} {
       set layer [$tech findRoutingLayer $level]
       set spacing [[$rule getLayerRule $layer] getSpacing]
       dict set required [$layer getName] $spacing
-      set reach [expr {max($reach, $spacing)}]
       if {$spacing < 2 * [$layer getSpacing]} {
         lappend problems "rule spacing [microns $spacing] um on [$layer getName]"
       }
     }
+    set tapered {}
+    for {set level 2} {$level < $clock_low} {incr level} {
+      set layer [$tech findRoutingLayer $level]
+      dict set tapered [$layer getName] [expr {2 * [$layer getSpacing]}]
+    }
 
-    # upper nets' metal in squares of 2 um
     set upper {}
-    set clock_metal {}
     foreach net [clock_net_list] {
       set leaf 0
       foreach term [$net getITerms] {
@@ -708,85 +787,33 @@ rule "clock spacing" {
           set leaf 1
         }
       }
-      if {$leaf} continue
-      dict set upper [$net getName] 1
-      foreach rect [metal_rects $net $low $high] {
-        lassign $rect layer left bottom right top
-        lappend rect [$net getName]
-        for {set x [expr {$left / $square}]} {$x <= $right / $square} {incr x} {
-          for {set y [expr {$bottom / $square}]} {$y <= $top / $square} {incr y} {
-            dict lappend clock_metal "[$layer getName] $x $y" $rect
-          }
-        }
+      if {!$leaf} {
+        lappend upper $net
       }
     }
-
-    # every net's metal and pins against the metal of the other nets among them
-    set open_pins {}
-    foreach inst [$block getInsts] {
-      if {[[$inst getMaster] isBlock]} {
-        foreach iterm [$inst getITerms] {
-          if {[$iterm getNet] eq "NULL"} {
-            lappend open_pins $iterm
-          }
-        }
-      }
-    }
-    set closest {}
-    set breaks 0
-    set compared 0
-    foreach net [concat [$block getNets] unconnected] {
-      if {$net eq "unconnected"} {
-        set net_name "unconnected pin"
-        set rects [pin_rects $open_pins {} $low $high]
-      } else {
-        set net_name [$net getName]
-        set rects [concat [metal_rects $net $low $high] [pin_rects [$net getITerms] [$net getBTerms] $low $high]]
-      }
-      foreach rect $rects {
-        lassign $rect layer left bottom right top
-        set name [$layer getName]
-        set seen {}
-        for {set x [expr {($left - $reach) / $square}]} {$x <= ($right + $reach) / $square} {incr x} {
-          for {set y [expr {($bottom - $reach) / $square}]} {$y <= ($top + $reach) / $square} {incr y} {
-            if {![dict exists $clock_metal "$name $x $y"]} continue
-            foreach clock_rect [dict get $clock_metal "$name $x $y"] {
-              if {[dict exists $seen $clock_rect]} continue
-              dict set seen $clock_rect 1
-              lassign $clock_rect -> clock_left clock_bottom clock_right clock_top clock_net
-              if {$clock_net eq $net_name} continue
-              set dx [expr {max(0, $clock_left - $right, $left - $clock_right)}]
-              set dy [expr {max(0, $clock_bottom - $top, $bottom - $clock_top)}]
-              set distance [expr {sqrt(double($dx) * $dx + double($dy) * $dy)}]
-              incr compared
-              if {![dict exists $closest $name] || $distance < [dict get $closest $name]} {
-                dict set closest $name $distance
-              }
-              if {$distance < [dict get $required $name]} {
-                incr breaks
-                if {[llength $problems] < 5} {
-                  lappend problems [format "%s to %s %.0f nm on %s at %s %s" $clock_net $net_name \
-                    [expr {1000.0 * $distance / [$block getDefUnits]}] $name [microns $left] [microns $bottom]]
-                }
-              }
-            }
-          }
-        }
-      }
-    }
-    set figures [lmap name [dict keys $required] {
-      if {![dict exists $closest $name]} {
-        format "%s rule %.0f nm, no other metal near" $name [expr {1000.0 * [dict get $required $name] / [$block getDefUnits]}]
-      } else {
-        format "%s rule %.0f nm, closest %.0f nm" $name [expr {1000.0 * [dict get $required $name] / [$block getDefUnits]}] \
-          [expr {1000.0 * [dict get $closest $name] / [$block getDefUnits]}]
-      }
-    }]
-    if {![dict size $upper]} {
+    if {![llength $upper]} {
       lappend problems "no clock net above the leaves"
     }
+
+    lassign [clock_neighbours $upper $clock_low $clock_high $required] compared closest breaks samples
+    lappend problems {*}$samples
+    set figures [lmap name [dict keys $required] {
+      if {![dict exists $closest $name]} {
+        format "%s rule %s nm, no other metal near" $name [nanometres [dict get $required $name]]
+      } else {
+        format "%s rule %s nm, closest %s nm" $name [nanometres [dict get $required $name]] \
+          [nanometres [dict get $closest $name]]
+      }
+    }]
+
+    lassign [clock_neighbours $upper 2 [expr {$clock_low - 1}] $tapered] -> taper_closest tapered_pairs
+    set taper_figures [lmap name [dict keys $tapered] {
+      format "%s closest %s nm" $name [expr {[dict exists $taper_closest $name] ?
+        [nanometres [dict get $taper_closest $name]] : "none"}]
+    }]
     list [expr {![llength $problems]}] \
-      "[dict size $upper] upper nets, $compared pairs, $breaks closer than the rule; [join $figures {, }]\
+      "[llength $upper] upper nets, $compared pairs, $breaks closer than the rule; [join $figures {, }];\
+        pin access $tapered_pairs pairs under twice the layer spacing, [join $taper_figures {, }]\
         [join $problems {, }]"
   }
 }
