@@ -549,8 +549,8 @@ it. The global router gives every net that reaches a register or macro clock pin
 narrower range for such nets, so the leaves take M2 to M7, and the spacing rule is kept off them to leave the dense
 lower layers their tracks. The floorplan rule script checks on the routed database that every net above the leaves
 carries the rule and lies on M4 to M7, apart from pin access within 2 um of its pins, that every leaf lies on M2 to
-M7, and that on M4 to M7 every wire and via of a net above the leaves keeps the rule's spacing from the wires, vias
-and straps of every other net.
+M7, and that on M4 to M7 every wire and via of a net above the leaves keeps the rule's spacing from the wires, vias,
+straps, macro pins and block pins of every other net and from unconnected macro pins.
 
 The detailed router treats a guide's layers as a cost and not as a bound, so the layer range alone does not hold the
 upper nets to M4-M7. Routed with the signals (run 34) they kept 48 runs on M2 and M3 away from their pins, and routed
@@ -573,7 +573,8 @@ reachable, and the obstructions are removed before the database is written. The 
 incremental route. With them (run 42) no wire or via of another net lies closer to an upper net on M4 to M7 than the
 rule allows, and the signal route needed no more passes than before. On M2 and M3 the upper nets reach their pins
 inside the 1 um windows, and there the signal wires keep the layer's spacing from them, as a rule tapered at its pins
-would.
+would. The rule script counts the pairs of metal there that are nearer than twice the layer's spacing (1,641 in run
+42, against 1,586 in run 41) and does not judge them.
 
 ================================================================  ======  ============
 Target                                                            Limit   Corner

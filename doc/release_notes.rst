@@ -40,6 +40,11 @@ The four text views are byte for byte the ones committed in ``views/``, and the 
 contents and the timestamps in the GDS and SPEF are as described for release 1.0 below. The integration notes give the
 figures of run 42.
 
+Run 43 rebuilt the release in one call, ``make signoff SIGNOFF_ARGS="--record -j 14"`` on a clean clone of commit
+1d91060 with an empty build folder, and gave ``SIGNOFF PASS`` with the own checks passing and a record equal to run
+42's. Its LEF, timing models, SDC and netlist have the checksums above, and its GDS and SPEF differ from run 42's in
+their dates (runs/r043_rebuild.rst).
+
 
 Release 1.0
 ===========
@@ -100,10 +105,12 @@ The limits stand for release 1.1 unless the item says otherwise.
 * In release 1.0 the clock routing rule's double spacing was not kept at pin access. In run 40, 27 short stubs of clock
   nets above the leaves, each within 2 um of its own pin, lay at the minimum spacing from a signal wire, and run 41
   repeated run 40's route. Release 1.1 keeps the rule's spacing on M4 to M7. On M2 and M3, inside windows of 1 um
-  around their pins, the clock nets keep only the minimum spacing from signal wires, which is not measured. The leaf
-  clock nets are routed on the signal layers.
+  around their pins, the clock nets keep only the minimum spacing from signal wires. The rule script counts 1,641
+  pairs of metal there nearer than twice the minimum spacing on release 1.1's database, and does not judge them. The
+  leaf clock nets are routed on the signal layers.
 * Sign-off's DRC deck ran on 85 of the die's 425 windows of 10 um, the share that the sign-off command checks on a die
-  of this size, in every run of both releases. The other windows were not checked by the deck. The routing check,
+  of this size, in every run of both releases. Seven further draws on release 1.1's GDS (``--seed``) passed, and the
+  eight together checked 194 of the 425 windows. The other windows were not checked by the deck. The routing check,
   which reads every wire of the database, found no violation.
 * Sign-off does not analyse crosstalk. The block keeps 10 ps of setup at SS and 10 ps of hold at FF for what the top
   adds when it times the block flat.

@@ -68,6 +68,7 @@ Run  Date   Commit   Stage reached              Cells    Setup WNS  TNS       Ho
 41   12-22  d5162a0  release sign-off PASS      69,584   +18.0 ps   0         +12.5 ps  0         0    8,471     r041_release
 42   12-23  204a48a  sign-off PASS, clock       69,584   +17.1 ps   0         +13.7 ps  0         0    8,471     r042_clock_spacing
                      keep-outs in the route
+43   12-23  1d91060  one make signoff, PASS     69,584   +17.1 ps   0         +13.7 ps  0         0    8,471     r043_rebuild
 ===  =====  =======  =========================  =======  =========  ========  ========  ========  ===  ========  ======================
 
 Runs 3 to 6 used the TILE = 32 netlist of run 2, elaborated from RTL that still sized the tap table for 64 taps. Runs 7
@@ -101,4 +102,5 @@ second make call on the same build, because the sign-off command does not take `
 together. It is release 1.0. Run 42 is a clean clone with an empty build folder, built to the clock pass at 7b9ca33
 and from the signal route on at a9efdcf, which adds the clock keep-outs and changes no earlier stage's inputs. Its
 sign-off with the record ran at 204a48a, which renews the timing models from its build, and its release sign-off at
-e946ee5. It is release 1.1.
+e946ee5. It is release 1.1. Run 43 is one ``make signoff`` with the record on a clean clone of 1d91060 with an empty
+build folder, which repeated run 42 and its views exactly.
