@@ -35,6 +35,15 @@ clock-spacing rules, scan shift through the 16 chains, the four-state reset simu
 share and the Liberty check passed beside it, and each failed on its bad input. The LEF, both timing models, the SDC
 and the netlist are byte for byte run 42's (the SHA-256 in the release notes). The GDS and SPEF differ in their dates.
 
+``signoff run signoff/verden_sra.toml --release -j 13`` at commit 9241347 on the same build, with the extended rule
+script, compared the 14 recorded figures, all equal, and gave::
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS verden_sra: 31 passed; not applicable: frozen, antenna, levels
+
+The extended rule script on run 43's final database at that commit passed all 21 rules, with the clock spacing line
+equal to run 42's below.
+
 Clock spacing at pins
 =====================
 
@@ -68,6 +77,6 @@ Not checked
 ===========
 
 The own checks of the make call ran at 1d91060, with the clock spacing rule before the pins were added. The extended
-rule ran on run 43's final database only as the good check (below), and its bad inputs ran on run 42's database, whose
-wires are the same. The DRC draws ran on run 42's GDS, whose cells and wires run 43 repeated, not on run 43's. 231
+rule ran on run 43's final database only as the good check, and its bad inputs ran on run 42's database, whose wires
+are the same. The other own checks were not run again at 9241347, since only the rule script changed. The DRC draws ran on run 42's GDS, whose cells and wires run 43 repeated, not on run 43's. 231
 windows were checked by no draw.
