@@ -4,7 +4,7 @@ Run 43: release 1.1 rebuilt in one make call
 
 Run 42 built release 1.1 in two make calls across a change of the signal route, and signed it off at a later commit.
 Run 43 repeats it in one call: ``make signoff SIGNOFF_ARGS="--record -j 14"`` on a clean clone of commit 1d91060 with
-an empty build folder, from the RTL to GDS, the views, the sign-off command and the project's own checks. Eight
+an empty build folder, from the RTL to GDS, the views, the sign-off command and the project's own checks. Seven
 further draws of the DRC deck's windows ran beside it on run 42's GDS, and the clock spacing rule was extended to pins
 and to pin access on M2 and M3.
 
@@ -33,7 +33,8 @@ margin). The sign-off command gave::
 and wrote a record equal to the committed one in all 14 figures. The floorplan, scan, slice, clock-routing and
 clock-spacing rules, scan shift through the 16 chains, the four-state reset simulation, the clock report, the cell
 share and the Liberty check passed beside it, and each failed on its bad input. The LEF, both timing models, the SDC
-and the netlist are byte for byte run 42's (the SHA-256 in the release notes). The GDS and SPEF differ in their dates.
+and the netlist are byte for byte run 42's (the SHA-256 in the release notes). The GDS and SPEF, which carry the time
+of writing, have other checksums, and their content was not compared with run 42's.
 
 ``signoff run signoff/verden_sra.toml --release -j 13`` at commit 9241347 on the same build, with the extended rule
 script, compared the 14 recorded figures, all equal, and gave::
