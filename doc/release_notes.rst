@@ -43,8 +43,8 @@ figures of run 42.
 Run 43 rebuilt the release in one call, ``make signoff SIGNOFF_ARGS="--record -j 14"`` on a clean clone of commit
 1d91060 with an empty build folder, and gave ``SIGNOFF PASS`` with the own checks passing and a record equal to run
 42's. Its LEF, timing models, SDC and netlist have the checksums above. Its GDS and SPEF carry their time of writing and
-have other checksums, and their content was not compared with run 42's. The sign-off command under the release bars at commit 9241347 on that build gave ``SIGNOFF PASS`` (31
-passed), record equal (runs/r043_rebuild.rst).
+have other checksums, and their content was not compared with run 42's. The sign-off command under the release bars at
+commit 9241347 on that build gave ``SIGNOFF PASS`` (31 passed), record equal (runs/r043_rebuild.rst).
 
 
 Release 1.0

@@ -78,6 +78,7 @@ Not checked
 ===========
 
 The own checks of the make call ran at 1d91060, with the clock spacing rule before the pins were added. The extended
-rule ran on run 43's final database only as the good check, and its bad inputs ran on run 42's database, whose wires
-are the same. The other own checks were not run again at 9241347, since only the rule script changed. The DRC draws ran on run 42's GDS, whose cells and wires run 43 repeated, not on run 43's. 231
-windows were checked by no draw.
+rule ran on run 43's final database only as the good check, and its bad inputs ran on run 42's database, whose router
+passes were the same. The other own checks were not run again at 9241347, since only the rule script changed. The DRC
+draws ran on run 42's GDS, not on run 43's, whose router passes and netlist were the same. 231 windows were checked by
+no draw.
