@@ -386,6 +386,18 @@ set upper {}
 foreach net $upper_nets {
   dict set upper [$net getName] 1
 }
+# The boxes are filed in bins of 5 um, so that each wire is held only against the boxes of the bins that it
+# touches; the test is the same as against every box.
+set bin [ord::microns_to_dbu 5]
+set bins {}
+foreach box $boxes {
+  lassign $box box_left box_bottom box_right box_top
+  for {set i [expr {$box_left / $bin}]} {$i <= $box_right / $bin} {incr i} {
+    for {set j [expr {$box_bottom / $bin}]} {$j <= $box_top / $bin} {incr j} {
+      dict lappend bins $i,$j $box
+    }
+  }
+}
 set crossing 0
 foreach net [$block getNets] {
   if {[dict exists $rerouted [$net getName]] || [$net getWire] eq "NULL"} continue
@@ -393,7 +405,15 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   foreach rect [wire_rects $net 1 3] {
     lassign $rect layer left bottom right top
-    foreach box $boxes {
+    set near {}
+    for {set i [expr {$left / $bin}]} {$i <= $right / $bin} {incr i} {
+      for {set j [expr {$bottom / $bin}]} {$j <= $top / $bin} {incr j} {
+        if {[dict exists $bins $i,$j]} {
+          lappend near {*}[dict get $bins $i,$j]
+        }
+      }
+    }
+    foreach box $near {
       lassign $box box_left box_bottom box_right box_top
       if {$right >= $box_left && $left <= $box_right && $top >= $box_bottom && $bottom <= $box_top} {
         dict set rerouted [$net getName] $net
@@ -416,6 +436,11 @@ foreach net [dict values $rerouted] {
 }
 puts "eco: [dict size $rerouted] nets routed again, $crossing of them for wires over the new cells"
 write_db $flow_dir/5_1_edit.odb
+# A dry run (EDIT_ONLY=1) stops here, before the route.
+if {[info exists ::env(EDIT_ONLY)] && $::env(EDIT_ONLY) eq "1"} {
+  puts "eco: EDIT_ONLY set, stopped before the route"
+  exit
+}
 
 # route
 # The router takes 12 threads, as in the routing stage, so that the run repeats. The clock wires are kept clear by
@@ -430,6 +455,14 @@ detailed_route \
   -verbose 1
 foreach keepout $keepouts {
   odb::dbObstruction_destroy $keepout
+}
+# A route that leaves violations or antenna faults stops the stage; its database is kept for reading.
+set faults [expr {[file size $flow_dir/reports/5_2_edit_drc.rpt] > 0}]
+set antennas [check_antennas]
+if {$faults || $antennas} {
+  write_db $flow_dir/5_2_edit_failed.odb
+  error "eco: the route after the edit left [expr {$faults ? "violations in reports/5_2_edit_drc.rpt" : "no violation"}]\
+    and $antennas antenna faults; its database is 5_2_edit_failed.odb"
 }
 
 filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
