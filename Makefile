@@ -11,7 +11,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 export FLOW_DIR SYNTH_DIR RTL_FILES
 export TMPDIR := /tmp
 
-.PHONY: eco-src eco-synth eco-edit-proof eco-final eco-gds eco-views eco-views-commit eco-checks eco-signoff eco-function all synth floorplan place cts grt clock-route route eco final gds views views-commit clean FORCE ci test function rules early model picture scan-shift reset-sim clock-report cell-share liberty-check final-rules signoff
+.PHONY: drc-coverage eco-src eco-synth eco-edit-proof eco-final eco-gds eco-views eco-views-commit eco-checks eco-signoff eco-function all synth floorplan place cts grt clock-route route eco final gds views views-commit clean FORCE ci test function rules early model picture scan-shift reset-sim clock-report cell-share liberty-check final-rules signoff
 
 all: place
 
@@ -347,6 +347,19 @@ eco-signoff: $(ECO_FLOW)/6_final.gds $(ECO_VIEWS)
 	signoff run signoff/verden_sra_eco.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	exit $$status
+
+# DRC coverage: which 10 um windows the sign-off DRC draws checked on the ECO's GDS, from the output folders of the
+# draws, given as DRAWS="LABEL=FOLDER ...". It fails while a window that holds standard cells or signal wires is
+# unchecked, and lists those windows.
+DRC_ODB ?= $(ECO_FLOW)/6_final.odb
+DRAWS ?=
+drc-coverage: $(DRC_ODB)
+	mkdir -p $(ECO_FLOW)/reports
+	ODB=$(DRC_ODB) OUT=$(ECO_FLOW)/drc_windows.json openroad -python -no_splash -exit scripts/drc_windows.py
+	status=0; \
+	$(PYTHON_EXE) scripts/drc_coverage.py $(ECO_FLOW)/drc_windows.json $(DRAWS) >$(ECO_FLOW)/reports/drc_coverage.txt || \
+	  status=$$?; \
+	head -6 $(ECO_FLOW)/reports/drc_coverage.txt; exit $$status
 
 # checks that CI runs
 # The function checks and the flow are independent, so 'make -j2 ci' runs them side by side.

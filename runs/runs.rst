@@ -71,6 +71,8 @@ Run  Date   Commit   Stage reached              Cells    Setup WNS  TNS       Ho
 43   12-23  1d91060  one make signoff, PASS     69,584   +17.1 ps   0         +13.7 ps  0         0    8,471     r043_rebuild
 44   12-23  1a8fc59  signal route, then paused  -        -          -         -         0         0    -         r044_frame_count_trial
 45   12-23  7b00103  ECO placement, no route    +359     -          -         -         -         -    -         r044_frame_count_trial
+46   12-24  506a6a1  final, views (1.1 again)   -        -          -         +13.7 ps  0         0    -         r046_rebuild_eco_route
+47   12-24  7bc1425  ECO route: 3,416 (pass 1)  +359     -          -         -         -         -    -         r046_rebuild_eco_route
 ===  =====  =======  =========================  =======  =========  ========  ========  ========  ===  ========  ======================
 
 Runs 3 to 6 used the TILE = 32 netlist of run 2, elaborated from RTL that still sized the tap table for 64 taps. Runs 7
@@ -108,4 +110,9 @@ record ran at 204a48a, which renews the timing models from its build, and its re
 repeated run 42 and its views exactly. Run 44 is one ``make signoff`` with the record on a clean clone of 1a8fc59 with
 an empty build folder on a new machine. Its router passes repeated run 43's to the end of the signal route, where it was
 paused and then stopped with the session. Run 45 is the release 1.2 ECO script on run 44's placed, clock-routed and
-routed databases without its route, at the commits of the record.
+routed databases without its route, at the commits of the record. Run 46
+rebuilt release 1.1 with an empty build folder on another new machine (``make gds views``); its router passes and text
+views equal run 43's, and its hold figure is the ECO stage's. Run 47 is ``make eco-final`` on run 46's final database,
+whose first router pass after the edit left the violations that the stage column gives; the row gives the state when
+it was recorded.
+
