@@ -24,8 +24,11 @@ the ones committed in ``views/``, and the netlist has the SHA-256 that the relea
 (``96173e8b...``).
 
 The sign-off command on ``signoff/verden_sra.toml``, the first whole run since the block's shared settings moved to
-``signoff/verden_sra.common.toml``, was started with ``-j 3`` beside run 47. Its result is given below as far as it
-had come when this record was written.
+``signoff/verden_sra.common.toml``, was started with ``-j 3`` beside run 47. When the session had to land, 26 groups
+had passed (lock, rebuilt, placement, size, design, structure, grid, equiv, lvs, crossings, electrical, parasitics,
+corners, slack, exceptions, constrained, clocks, sdc, routing, macros, power, bench, coverage, ir, rtl and gatesim),
+none had failed, and the DRC check had finished 47 of its 85 windows in about 55 minutes. The run was stopped there
+with the session, so it gave no verdict, and the own checks of release 1.1 did not run.
 
 Run 47: the edit and the trial route
 ====================================
@@ -51,22 +54,36 @@ The router's first pass, with 12 threads, read::
 
 The pass covers the whole die although only 1,615 of about 70,000 nets have no wire, and its violations lie on M2 to
 M6, most of them shorts and end-of-line keep-outs, where the new routes meet the kept wires of other nets. The second
-pass stood at 2,515 violations at 30% of the die when this record was written. Whether the route converges, and in
-how many passes, is not known yet; the record of the trial is completed when it ends.
+pass ripped up and rerouted where the violations lay, kept wires included, and left 280::
+
+   [INFO DRT-0199]   Number of violations = 280.
+   Viol/Layer          M1     M2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0      3      0      3      0     22      0
+   EOL                  0      7      6      0      4      0      0      0      0
+   Metal Spacing        2      2     30      0      3      0      0      0      0
+   Recheck              0     19     31      0      8      0      0      0      0
+   Short                0     36     12      0      7      0      2      1      1
+   eolKeepOut           0     39     23      0     16      0      0      0      3
+   [INFO DRT-0267] cpu time = 05:37:13, elapsed time = 00:30:35, memory = 25905.30 (MB), peak = 29284.48 (MB)
+
+That is a fall by a factor of 12 in one pass, where run 32's buffers went from 340 to 260, and close to the block's own
+signal route (15,257, 1,301, 713, 22, 1, 1, 0). The session had to land during the third pass, so the trial was
+stopped there with the session: whether it ends at zero, and in how many passes, is not known, and neither is the
+number of nets that the router changed beyond the 1,615 that the script listed, from which the bound is to be set.
 
 DRC windows
 ===========
 
-``scripts/drc_windows.py`` writes what each of the die's 425 windows of 10 um holds, and
-``scripts/drc_coverage.py`` finds the window of each GDS file that the DRC check writes for the windows it runs on
-(``make drc-coverage DRAWS="LABEL=FOLDER ..."``). On run 46's final database, 402 windows hold standard cells or
-signal wires and 23 hold neither. Tried on six window files of run 46's sign-off run, the script found each file's
-window, failed with the 396 other windows listed as unchecked, and failed on a folder without window files. With the
-contents of all other windows emptied it passed. The draws on release 1.2's GDS have not run, because that GDS does not
-exist yet. In run 46's sign-off run, with three cores, the DRC check had finished 9 of its 85 windows after 16 minutes.
+``scripts/drc_windows.py`` writes what each of the die's 425 windows of 10 um holds, and ``scripts/drc_coverage.py``
+finds the window of each GDS file that the DRC check writes for the windows it runs on (``make drc-coverage
+DRAWS="LABEL=FOLDER ..."``). On run 46's final database, 402 windows hold standard cells or signal wires and 23 hold
+neither. Tried on six window files of run 46's sign-off run, the script found each file's window, failed with the 396
+other windows listed as unchecked, and failed on a folder without window files. With the contents of all other windows
+emptied it passed. The draws on release 1.2's GDS have not run, because that GDS does not exist yet. In run 46's
+sign-off run, with three cores beside the trial route, the DRC check finished 47 of its 85 windows in about 55 minutes.
 
 Not run
 =======
 
-The ECO's timing repair, final stage, GDS, views and sign-off wait for the route. The own checks of release 1.1 run
-after its sign-off command, beside run 47.
+The end of the trial route, the ECO's timing repair, final stage, GDS, views and sign-off, the rest of release 1.1's
+sign-off run and its own checks, and any DRC draw on release 1.2's GDS.
