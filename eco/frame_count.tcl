@@ -461,12 +461,22 @@ set faults [expr {[file size $flow_dir/reports/5_2_edit_drc.rpt] > 0}]
 set antennas [check_antennas]
 if {$faults || $antennas} {
   write_db $flow_dir/5_2_edit_failed.odb
-  error "eco: the route after the edit left [expr {$faults ? "violations in reports/5_2_edit_drc.rpt" : "no violation"}]\
-    and $antennas antenna faults; its database is 5_2_edit_failed.odb"
+  set found [expr {$faults ? "violations in reports/5_2_edit_drc.rpt" : "no violation"}]
+  error "eco: the route after the edit left $found and $antennas antenna faults; its database is 5_2_edit_failed.odb"
 }
 
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+write_db $flow_dir/5_2_edit_routed.odb
+
+# Fill goes back into the gaps. Release 1.1's ECO stage swapped cells to SLVT after its fill, and the placer fills a
+# gap beside such a cell only from fill of the same threshold voltage (it stopped with DPL-0050 for SLVTN with LVT fill
+# alone in run 47), so the fill of all three flavours is offered.
+set fill_masters {}
+foreach flavour {L SL R} {
+  foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_masters ${name}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fill_masters
 global_connect
 check_placement -verbose
 write_db $flow_dir/5_route.odb

@@ -66,10 +66,32 @@ pass ripped up and rerouted where the violations lay, kept wires included, and l
    eolKeepOut           0     39     23      0     16      0      0      0      3
    [INFO DRT-0267] cpu time = 05:37:13, elapsed time = 00:30:35, memory = 25905.30 (MB), peak = 29284.48 (MB)
 
-That is a fall by a factor of 12 in one pass, where run 32's buffers went from 340 to 260, and close to the block's own
-signal route (15,257, 1,301, 713, 22, 1, 1, 0). The session had to land during the third pass, so the trial was
-stopped there with the session: whether it ends at zero, and in how many passes, is not known, and neither is the
-number of nets that the router changed beyond the 1,615 that the script listed, from which the bound is to be set.
+That is a fall by a factor of 12 in one pass, where run 32's buffers went from 340 to 260. The later passes were
+short, and the route converged::
+
+   pass 1   3,416 violations   26.5 minutes
+   pass 2     280              30.6 minutes
+   pass 3     155               6.8 minutes
+   pass 4      20               5.2 minutes
+   pass 5       0               0.3 minutes
+   [INFO DRT-0267] cpu time = 11:34:28, elapsed time = 01:09:27, memory = 25553.35 (MB), peak = 29319.60 (MB)
+
+The antenna check after it passed. The script then stopped in the fill step, before it wrote the routed database::
+
+   [ERROR DPL-0050] No fillers found for SLVTN.
+
+Release 1.1's ECO stage swaps cells to SLVT after the fill is placed, and the placer fills a gap beside such a cell
+only with fill of the same threshold voltage. From the commit after this record the script writes
+``5_2_edit_routed.odb`` before the fill and offers LVT, SLVT and RVT fill. On run 47's edited database before the route
+(the fill step does not read wires), the LVT fill alone gave the same DPL-0050 and the three flavours placed 1,397
+fill cells and passed the placement check. The routed database was lost with the error, so the nets that the router
+changed beyond the 1,615 listed, from which the bound is to be set, are not known, and the route must run again. The
+trial's settings (the listed nets' wires removed, 12 threads, the clock keep-outs) are kept for that run: they
+converged in the first attempt.
+
+The same fill call stands in release 1.1's ECO stage (``flow/eco.tcl``), in the hold buffer step that no run of
+release 1.1 needed. On the ECO's database that step would meet the same error if hold repair needed buffers; it is
+listed and not changed, because the flow scripts stay release 1.1's.
 
 DRC windows
 ===========
@@ -85,5 +107,5 @@ sign-off run, with three cores beside the trial route, the DRC check finished 47
 Not run
 =======
 
-The end of the trial route, the ECO's timing repair, final stage, GDS, views and sign-off, the rest of release 1.1's
-sign-off run and its own checks, and any DRC draw on release 1.2's GDS.
+The ECO's route again with the fixed fill step, its timing repair, final stage, GDS, views and sign-off, the rest of
+release 1.1's sign-off run and its own checks, and any DRC draw on release 1.2's GDS.

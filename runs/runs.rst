@@ -72,7 +72,7 @@ Run  Date   Commit   Stage reached              Cells    Setup WNS  TNS       Ho
 44   12-23  1a8fc59  signal route, then paused  -        -          -         -         0         0    -         r044_frame_count_trial
 45   12-23  7b00103  ECO placement, no route    +359     -          -         -         -         -    -         r044_frame_count_trial
 46   12-24  506a6a1  final, views (1.1 again)   -        -          -         +13.7 ps  0         0    -         r046_rebuild_eco_route
-47   12-24  7bc1425  ECO route: 280 (pass 2)    +359     -          -         -         -         -    -         r046_rebuild_eco_route
+47   12-24  7bc1425  ECO route: 0 in 5 passes   +359     -          -         -         -         -    -         r046_rebuild_eco_route
 ===  =====  =======  =========================  =======  =========  ========  ========  ========  ===  ========  ======================
 
 Runs 3 to 6 used the TILE = 32 netlist of run 2, elaborated from RTL that still sized the tap table for 64 taps. Runs 7
@@ -113,6 +113,6 @@ paused and then stopped with the session. Run 45 is the release 1.2 ECO script o
 routed databases without its route, at the commits of the record. Run 46
 rebuilt release 1.1 with an empty build folder on another new machine (``make gds views``); its router passes and text
 views equal run 43's, and its hold figure is the ECO stage's. Run 47 is ``make eco-final`` on run 46's final database,
-whose router passes after the edit left 3,416 and then 280 violations; it was stopped in the third pass when the
-session had to land.
+whose router passes after the edit went from 3,416 violations to 0 in five passes (69 minutes); the script then
+stopped in its fill step, before it wrote the routed database.
 
