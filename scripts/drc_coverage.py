@@ -14,6 +14,7 @@
 # Exit status: 0 when every window that holds standard cells or signal wires was checked by at least one draw, 1 when
 # some were not (they are listed), 2 when an input cannot be read (a folder without window files, an unreadable file,
 # an undecided window).
+import bisect
 import json
 import pathlib
 import sys
@@ -37,9 +38,9 @@ if len(contents) != columns * lines:
 
 
 def square_of(x, y):
-    i = next((k for k in range(columns) if xs[k] <= x < xs[k + 1]), None)
-    j = next((k for k in range(lines) if ys[k] <= y < ys[k + 1]), None)
-    return None if i is None or j is None else (i, j)
+    """The square with xs[i] <= x < xs[i + 1] and ys[j] <= y < ys[j + 1], or None outside the die."""
+    i, j = bisect.bisect_right(xs, x) - 1, bisect.bisect_right(ys, y) - 1
+    return (i, j) if 0 <= i < columns and 0 <= j < lines else None
 
 
 def window_of(path):
@@ -49,19 +50,15 @@ def window_of(path):
     if len(tops) != 1:
         fail(f"{path} has {len(tops)} top cells")
     counts = {}
-    shapes = 0
     for layer in layout.layer_indexes():
         it = tops[0].begin_shapes_rec(layer)
         while not it.at_end():
             box = it.shape().bbox().transformed(it.trans())
-            if max(box.width(), box.height()) * layout.dbu > 10.0:
-                it.next()
-                continue
-            centre = box.center()
-            square = square_of(centre.x * layout.dbu, centre.y * layout.dbu)
-            if square is not None:
-                counts[square] = counts.get(square, 0) + 1
-                shapes += 1
+            if max(box.width(), box.height()) * layout.dbu <= 10.0:
+                centre = box.center()
+                square = square_of(centre.x * layout.dbu, centre.y * layout.dbu)
+                if square is not None:
+                    counts[square] = counts.get(square, 0) + 1
             it.next()
     if not counts:
         fail(f"{path} holds no shape inside the die")
