@@ -837,7 +837,11 @@ stays, so that no new cell lands where those fixed wires reach their pins. Fill 
 cells leave.
 
 Each new register is a scan flop (SDFH of the synthesized drive) and hangs on the clk_core leaf net, of those that
-clock the existing counters, whose driver is nearest. No clock buffer is added. The new flops join the ends of the
+clock the existing counters, whose driver is nearest. No clock buffer is added. Its SE pin joins the scan-enable net
+of the nearest existing clk_core scan flop, within the flow's fanout limit of 64, so that the ``scan_en`` port still
+drives only its input buffer and its load in the timing model stays release 1.1's. Tying the SE pins to the port's
+own net instead, as run 48's first route did, put 33 more pins and 57.5 fF on the port, and left the clock gates'
+scan-enable paths at -11.6 ps of setup at SS in the flow's timing. The new flops join the ends of the
 clk_core chains, nearest chain end first: every chain is first brought up to the shortest length that holds all the
 flops, then the rest go to the nearest chain below the longest, so the clk_core chains stay within one flop of each
 other and each still ends on its own ``scan_out`` (E4). Within a chain the flops follow in order of distance from the

@@ -239,6 +239,60 @@ dict for {net load} $leaf_load {
   puts "eco: clock leaf [$net getName] drives [expr {$load - 1}] pins"
 }
 
+# scan enable
+# The edit ties each new register's SE pin to the scan_en port's own net, which in release 1.1 drives only the port
+# buffer. Each SE pin moves to the scan-enable net of the nearest existing scan flop on clk_core instead, as long as
+# that net stays within the flow's fanout limit of 64, so that the port's load and the distribution above the leaves
+# stay release 1.1's.
+set enable_nets {}
+set enable_load {}
+set core_chain_members {}
+set channel [open $::env(START_CHAINS)]
+set in_core 0
+foreach line [split [read $channel] \n] {
+  if {[regexp {^chain \d+ (\S+) \d+$} $line -> clock]} {
+    set in_core [expr {$clock eq "clk_core"}]
+  } elseif {$line ne "" && $in_core} {
+    lappend core_chain_members $line
+  }
+}
+close $channel
+set flops {}
+foreach name $core_chain_members {
+  set inst [instance $name]
+  set term [$inst findITerm SE]
+  if {$term eq "NULL"} continue
+  set net [$term getNet]
+  if {$net eq "NULL" || $net eq $scan_enable} continue
+  lappend flops [list {*}[center $inst] $net]
+  dict set enable_load $net [llength [$net getITerms]]
+}
+foreach inst $registers {
+  lassign [center $inst] x y
+  set best {}
+  foreach flop $flops {
+    lassign $flop flop_x flop_y net
+    if {[dict get $enable_load $net] >= 64} continue
+    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+    if {![llength $best] || $distance < [lindex $best 1]} {
+      set best [list $net $distance]
+    }
+  }
+  if {![llength $best]} {
+    error "eco: no scan-enable net within the fanout limit for [$inst getName]"
+  }
+  set net [lindex $best 0]
+  set term [$inst findITerm SE]
+  $term disconnect
+  $term connect $net
+  dict incr enable_load $net
+  dict set enable_nets $net 1
+}
+foreach net [dict keys $enable_nets] {
+  puts "eco: scan-enable net [$net getName] drives [expr {[dict get $enable_load $net] - 1}] pins"
+}
+puts "eco: the scan_en port drives [llength [$scan_enable getITerms]] pins"
+
 # scan chains
 # The new registers join the ends of the clk_core chains, nearest chain end first, so that every chain stays
 # within one register of the others and still ends on its own scan_out.
