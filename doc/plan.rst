@@ -852,12 +852,14 @@ Routing and repair
 ------------------
 
 The global route of release 1.1 is loaded first, so that only the nets that the edit touches are routed again. Their
-wires are removed: the nets on a new cell, the nets whose pins changed (the old D-pin nets, the old chain ends and
-their scan output nets), and every net with a wire on M1 to M3 within 0.2 um of a new cell, since the router keeps a
-routed net as it is in its first passes and would leave it on the new pins. The upper clock nets are fixed and kept,
-and the script stops if one of them is touched. The router then runs with the clock keep-outs of the signal route, 12 threads and up
-to 64 passes. After the route, ``flow/eco.tcl`` repairs timing on the extracted design to 12 ps of setup at SS and
-12 ps of hold at FF, by SLVT and RVT swaps before any buffer (E5), and the final stage extracts it again.
+wires are removed: the nets on a new cell, the nets whose pins changed (the old D-pin nets, the old chain ends and their
+scan output nets), and every net with a wire on M1 to M3 within 0.2 um of a new cell, since the router keeps a routed
+net as it is in its first passes and would leave it on the new pins. The upper clock nets are fixed and kept, and the
+script stops if one of them is touched. The router then runs with the clock keep-outs of the signal route, 12 threads
+and up to 64 passes. After the route, release 1.1's ECO stage repairs timing on the extracted design to 12 ps of setup
+at SS and 12 ps of hold at FF, by SLVT and RVT swaps before any buffer (E5), and the final stage extracts it again. It
+runs through ``eco/repair.tcl``, which leaves ``flow/eco.tcl`` as released and only offers its refill after hold buffers
+in SLVT and RVT as well as LVT, because the placer finds no LVT fill beside release 1.1's SLVT swaps (DPL-0050).
 
 Sign-off of the ECO
 -------------------

@@ -8,12 +8,12 @@ odb = "build/eco/flow/6_final.odb"
 gds = "build/eco/flow/6_final.gds"
 
 # release 1.1's routed block is the start
-# Fill is removed where the new cells are placed, and only there.
+# Fill gives way to the frame counter's cells, which are legalized into the gaps that it leaves, and is placed again
+# around them. The frozen check does not count fill as placement (run 48: an exception for FILLER_* matched no
+# change and failed as unused), so no exception is listed.
 [frozen]
 start = "build/flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "fill cells give way to the frame counter's cells, which are legalized into the gaps that they leave"
 
 # the ECO's own bounds
 [[goal]]
@@ -23,6 +23,13 @@ max = 0
 [[goal]]
 figure = "cells_added"
 max = 400
+
+# the nets whose wires the ECO removes: 1,615 by the ECO script (every net on a new cell, every net whose pins
+# changed, every net with a wire on M1 to M3 within 0.2 um of a new cell) and 25 by the repair stage around its
+# hold buffer (run 48); the block specification derives it
+[[goal]]
+figure = "nets_rerouted"
+max = 1640
 
 # review cases planted as faults; each must fail the bench run named
 # review r1: the buffer switch is taken when the marker leaves the write stage, not at acceptance
@@ -54,3 +61,20 @@ fails = "bench:run/test=markers"
 patch = "tests/cases/s4_ready_before_apply.patch"
 build = "make eco-src"
 fails = "bench:run/test=core_reset"
+
+# release 1.2's hand-off views, written by 'make eco-views' and copied by 'make eco-views-commit'
+[[rebuilt]]
+committed = "views/eco/verden_sra.lef"
+built = "build/eco/flow/views/verden_sra.lef"
+
+[[rebuilt]]
+committed = "views/eco/verden_sra_slow.lib"
+built = "build/eco/flow/views/verden_sra_slow.lib"
+
+[[rebuilt]]
+committed = "views/eco/verden_sra_fast.lib"
+built = "build/eco/flow/views/verden_sra_fast.lib"
+
+[[rebuilt]]
+committed = "views/eco/verden_sra.sdc"
+built = "build/eco/flow/views/verden_sra.sdc"
