@@ -260,11 +260,11 @@ $(ECO_FLOW)/5_route.odb: $(ECO_FLOW)/edit_route.stamp
 	FLOW_DIR=$(ECO_FLOW) START_ODB=$(FLOW_DIR)/6_final.odb START_CHAINS=$(FLOW_DIR)/scan_chains.txt \
 	  EDIT_JSON=$(ECO_FLOW)/edit.json $(OPENROAD) eco/frame_count.tcl 2>&1 | tee $(ECO_FLOW)/logs/5_route.log
 
-# the block's own repair (release 1.1's ECO stage with fill of every flavour), extraction, GDS and views, on the
-# ECO's folder
+# the ECO's timing repair (release 1.1's ECO stage with LVT hold buffers and no RVT swap), and the block's extraction,
+# final stage, GDS and views, on the ECO's folder
 $(ECO_FLOW)/eco.stamp: $(ECO_FLOW)/5_route.odb FORCE
 	scripts/stamp.sh $@ $< flow/setup.tcl flow/slvt.tcl flow/clock_wires.tcl flow/clock_spacing.tcl flow/extract.tcl \
-	  flow/eco.tcl eco/repair.tcl flow/report.tcl constraints/verden_sra.func.sdc constraints/verden_sra.common.sdc
+	  eco/repair.tcl flow/report.tcl constraints/verden_sra.func.sdc constraints/verden_sra.common.sdc
 
 $(ECO_FLOW)/5_3_eco.odb: $(ECO_FLOW)/eco.stamp $(FAST_LIBS)
 	FLOW_DIR=$(ECO_FLOW) ODB=$(ECO_FLOW)/5_route.odb SPEF=$(ECO_FLOW)/5_route.spef $(OPENROAD) flow/extract.tcl 2>&1 | \
