@@ -1,5 +1,6 @@
 # timing repair of the ECO's routed database
-# Release 1.1's ECO stage (flow/eco.tcl) with three changes, because release 1.1's flow scripts stay as released:
+# Release 1.1's ECO stage (flow/eco.tcl) with four changes, because release 1.1's flow scripts stay as released:
+# - Slew and capacitance are repaired with LVT buffers on the nets that the edit made long.
 # - Hold is repaired with LVT buffers alone, and no cell is swapped to RVT. An RVT cell brings the RVT implant layers
 #   into the LEF abstract's obstructions, and the ECO keeps release 1.1's LEF from its second line on (finding E6).
 #   Run 48's repair needed a buffer in any case (7.2 ps of hold at the new frame_count[0] scan input), and once a
@@ -66,26 +67,82 @@ for {set round 0} {$round < 60} {incr round} {
 }
 puts "eco: $swapped cells swapped to SLVT"
 
-# hold buffers on the routed design
+# electrical rules and hold, by buffers on the routed design
+# The new flops lie near the counters, and the chain ends and scan_out buffers that they join lie anywhere, so the
+# stitching and the counter's own nets can be long: run 48's first sign-off found 70 pins over the 320 ps slew limit
+# at SS on them. Those nets are buffered first (LVT, with the flow's 20% slew margin), and hold buffers follow.
+# A cell of release 1.1 that the repair resizes keeps its place, and goes back to its old master if it then overlaps
+# a neighbour; a resized cell of the frame counter is legalized again like a new buffer.
 # Fill is taken out to make room, every existing cell is locked so that only the new buffers are legalized, and the
 # wires of every net on a new buffer are removed, since their old routes end on pins that have moved to another
 # net. The router then routes those nets alone and keeps every other wire.
 set hold [worst_slack min]
-puts [format "eco: worst hold %.1f ps, margin %.1f ps" $hold $hold_margin]
-if {$hold < $hold_margin} {
+set slews [sta::max_slew_violation_count]
+set capacitances [sta::max_capacitance_violation_count]
+puts [format "eco: worst hold %.1f ps, margin %.1f ps, %d slew and %d capacitance violations" $hold $hold_margin \
+  $slews $capacitances]
+if {$hold < $hold_margin || $slews || $capacitances} {
   remove_fillers
   set existing {}
   foreach inst [$block getInsts] {
-    dict set existing [$inst getName] 1
+    dict set existing [$inst getName] [[$inst getMaster] getName]
   }
   global_route -start_incremental -allow_congestion
   set_dont_use {*_ASAP7_75t_R *_ASAP7_75t_SL}
+  repair_design -slew_margin 20
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+
+  # resized cells
+  set resized {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $existing $name] && [[$inst getMaster] getName] ne [dict get $existing $name]} {
+      lappend resized $inst
+    }
+  }
+  set kept {}
+  set movable {}
+  foreach inst $resized {
+    # the frame counter's own cells may move in legalization, since release 1.1 has no place for them to keep
+    if {[string match eco_frame_* [$inst getName]] || [string match *u_counters.frame_* [$inst getName]]} {
+      lappend kept $inst
+      dict set movable [$inst getName] 1
+      continue
+    }
+    set box [$inst getBBox]
+    set overlap 0
+    foreach other [$block getInsts] {
+      if {$other eq $inst} continue
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] && [$box xMax] > [$other_box xMin] && [$box yMin] < [$other_box yMax] &&
+          [$box yMax] > [$other_box yMin]} {
+        set overlap 1
+        break
+      }
+    }
+    if {$overlap} {
+      $inst swapMaster [$db findMaster [dict get $existing [$inst getName]]]
+    } else {
+      lappend kept $inst
+    }
+  }
+  puts [format "eco: %d cells resized, %d of them kept, %d sent back for lack of room" [llength $resized] \
+    [llength $kept] [expr {[llength $resized] - [llength $kept]}]]
+  set slews [sta::max_slew_violation_count]
+  set capacitances [sta::max_capacitance_violation_count]
+  puts [format "eco: after the buffers, worst hold %.1f ps, %d slew and %d capacitance violations" \
+    [worst_slack min] $slews $capacitances]
+  # The stage stops rather than route a design that sign-off's electrical check would fail. On run 48's routed
+  # database 18 pins were left, on the long scan links from release 1.1's chain ends, whose SDFHx1 drivers have no
+  # room to grow.
+  if {$slews || $capacitances} {
+    error "eco: $slews slew and $capacitances capacitance violations left after the repair"
+  }
 
   set added {}
   foreach inst [$block getInsts] {
     if {[dict exists $existing [$inst getName]]} {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
+      if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable [$inst getName]]} {
         $inst setPlacementStatus LOCKED
       }
     } else {
@@ -101,7 +158,7 @@ if {$hold < $hold_margin} {
   set rerouted {}
   set boxes {}
   set clearance [ord::microns_to_dbu 0.2]
-  foreach inst $added {
+  foreach inst [concat $added $kept] {
     foreach term [$inst getITerms] {
       set net [$term getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
