@@ -133,8 +133,8 @@ if {$hold < $hold_margin || $slews || $capacitances} {
   puts [format "eco: after the buffers, worst hold %.1f ps, %d slew and %d capacitance violations" \
     [worst_slack min] $slews $capacitances]
   # The stage stops rather than route a design that sign-off's electrical check would fail. On run 48's routed
-  # database 18 pins were left, on the long scan links from release 1.1's chain ends, whose SDFHx1 drivers have no
-  # room to grow.
+  # database 18 pins were left on the long scan links, from release 1.1's chain ends (whose SDFHx1 drivers have no
+  # room to grow) to the new flops and from the new chain ends to the scan_out buffers.
   if {$slews || $capacitances} {
     error "eco: $slews slew and $capacitances capacitance violations left after the repair"
   }
