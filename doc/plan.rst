@@ -857,21 +857,29 @@ scan output nets), and every net with a wire on M1 to M3 within 0.2 um of a new 
 net as it is in its first passes and would leave it on the new pins. The upper clock nets are fixed and kept, and the
 script stops if one of them is touched. The router then runs with the clock keep-outs of the signal route, 12 threads
 and up to 64 passes. After the route, ``eco/repair.tcl`` repairs timing on the extracted design to 12 ps of setup at SS
-and 12 ps of hold at FF (E5), and the final stage extracts it again. It is release 1.1's ECO stage with three changes,
-since ``flow/eco.tcl`` stays as released. Hold is repaired with LVT buffers alone and no cell is swapped to RVT: an RVT
-cell brings the RVT implant layers into the LEF abstract's obstructions, which in run 48's first repair (two RVT swaps
-and an RVT buffer) made the LEF differ from release 1.1's in four lines (E6). That repair needed a buffer in any case,
-for 7.2 ps of hold at the new ``frame_count[0]`` scan input, and once a buffer is routed in, a swap saves no routing.
-The refill after the buffers offers SLVT fill beside LVT, since the placer finds no LVT fill beside release 1.1's SLVT
-swaps (DPL-0050). The setup swaps skip path points on ports, where release 1.1's stage stopped on a path from
-``scan_en`` in run 48's first attempt. Setup swaps to SLVT remain, since SLVT cells are in release 1.1's abstract
-already.
+and 12 ps of hold at FF (E5), and the final stage extracts it again. It is release 1.1's ECO stage with four changes,
+since ``flow/eco.tcl`` stays as released. Slew and capacitance are repaired first, with LVT buffers and sizing (run 48's
+sign-off found 70 pins over the 320 ps slew limit at SS on the ECO's nets); a resized cell of release 1.1 keeps its
+place or goes back to its master, and the stage stops while violations are left. Hold is repaired with LVT buffers alone
+and no cell is swapped to RVT: an RVT cell brings the RVT implant layers into the LEF abstract's obstructions, which in
+run 48 (two RVT swaps and an RVT buffer) made the LEF differ from release 1.1's in four lines (E6). That repair needed a
+buffer in any case, for 7.2 ps of hold at the new ``frame_count[0]`` scan input, and once a buffer is routed in, a swap
+saves no routing. The refill after the buffers offers SLVT fill beside LVT, since the placer finds no LVT fill beside
+release 1.1's SLVT swaps (DPL-0050). The setup swaps skip path points on ports, where release 1.1's stage stopped on a
+path from ``scan_en`` in run 48's first attempt. Setup swaps to SLVT remain, since SLVT cells are in release 1.1's
+abstract already.
 
-The bound on rerouted nets is the number of nets whose wires the ECO removes on purpose: 1,615 from the ECO script
-(468 nets on a new cell or with changed pins, and 1,147 more with a wire over a new cell) and 25 from the repair stage
-around its one hold buffer, 1,640 in all (run 48). The router may change other nets' wires where it repairs
-violations, and a count above the nets that were opened would show that it spread beyond them, which is what finding
-E1 guards against. The sign-off command measured 1,570 rerouted nets in run 48.
+The repair after the route cannot mend the long scan links within the ECO's bounds: from release 1.1's chain ends,
+whose SDFHx1 drivers have no room to grow, to the new flops, and from the new chain ends to the ``scan_out`` buffers.
+On run 48's routed database it left 18 pins over the limit on them. Those links are to be buffered by the ECO script
+before the route. This is open.
+
+The bound on rerouted nets is the number of nets whose wires the ECO removes on purpose: 1,615 from the ECO script (468
+nets on a new cell or with changed pins, and 1,147 more with a wire over a new cell) and 25 from the repair stage around
+its one hold buffer, 1,640 in all (run 48, before the repair stage was reworked; the bound is set again from the first
+build that signs off). The router may change other nets' wires where it repairs violations, and a count above the nets
+that were opened would show that it spread beyond them, which is what finding E1 guards against. The sign-off command
+measured 1,570 rerouted nets in run 48.
 
 Sign-off of the ECO
 -------------------

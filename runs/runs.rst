@@ -73,6 +73,8 @@ Run  Date   Commit   Stage reached              Cells    Setup WNS  TNS       Ho
 45   12-23  7b00103  ECO placement, no route    +359     -          -         -         -         -    -         r044_frame_count_trial
 46   12-24  506a6a1  final, views (1.1 again)   -        -          -         +13.7 ps  0         0    -         r046_rebuild_eco_route
 47   12-24  7bc1425  ECO route: 0 in 5 passes   +359     -          -         -         -         -    -         r046_rebuild_eco_route
+48   12-24  b7f6aa0  1.1 release bars: PASS     -        +17.1 ps   -         +13.7 ps  -         0    -         r048_eco_first_build
+48   12-24  a10fc7e  ECO final, views           +360     +16.5 ps   0         +13.7 ps  -         0    8,511.5   r048_eco_first_build
 ===  =====  =======  =========================  =======  =========  ========  ========  ========  ===  ========  ======================
 
 Runs 3 to 6 used the TILE = 32 netlist of run 2, elaborated from RTL that still sized the tap table for 64 taps. Runs 7
@@ -114,5 +116,8 @@ routed databases without its route, at the commits of the record. Run 46
 rebuilt release 1.1 with an empty build folder on another new machine (``make gds views``); its router passes and text
 views equal run 43's, and its hold figure is the ECO stage's. Run 47 is ``make eco-final`` on run 46's final database,
 whose router passes after the edit went from 3,416 violations to 0 in five passes (69 minutes); the script then
-stopped in its fill step, before it wrote the routed database.
+stopped in its fill step, before it wrote the routed database. Run 48 found run 46's build still in the cache: its first row is release 1.1's
+sign-off under the release bars on that build at b7f6aa0, and its second the ECO's build on it, routed at a10fc7e and
+repaired at e2d88b9 (one RVT hold buffer and two RVT swaps), whose sign-off at e02c310 failed only on slew (70 pins at
+SS); the DRC column of that row is the router's and the default draw's.
 
