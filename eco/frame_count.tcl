@@ -346,6 +346,35 @@ if {[dict size $taken] != [llength $registers]} {
   error "eco: [expr {[llength $registers] - [dict size $taken]}] new registers found no chain"
 }
 
+# scan links
+# A link longer than 40 um, from a chain's old end to its first new flop or from its last new flop to the scan_out
+# buffer, gets an LVT BUFx4 beside its driver, which drives the long wire. Without it such a link left an SDFHx1
+# output, often release 1.1's with other loads and no room to grow, over the 320 ps slew limit (run 48: 70 pins at SS
+# before repair, 18 on the links after it).
+set link_length [ord::microns_to_dbu 40]
+set link_master [$db findMaster BUFx4_ASAP7_75t_L]
+set link_buffers {}
+set link_position {}
+proc link_net {net from to} {
+  global link_length link_master link_buffers link_position block added is_added new_nets
+  set length [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
+  if {$length <= $link_length} {
+    return $net
+  }
+  set buffer [odb::dbInst_create $block $link_master "eco_frame_link_[expr {[llength $link_buffers] + 1}]"]
+  set output [odb::dbNet_create $block "eco_frame_link_net_[expr {[llength $link_buffers] + 1}]"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  lappend link_buffers $buffer
+  lappend added $buffer
+  dict set is_added $buffer 1
+  lappend new_nets $output
+  dict set link_position $buffer $from
+  puts [format "eco: scan link of %.1f um from [$net getName] gets [$buffer getName]" [ord::dbu_to_microns \
+    [expr {int($length)}]]]
+  return $output
+}
+
 foreach chain $core_chains {
   set tail [instance [lindex [dict get $chains $chain members] end]]
   set previous [[$tail findITerm QN] getNet]
@@ -398,16 +427,83 @@ foreach chain $core_chains {
     set here [center $inst]
   }
 
+  set driver_center [center $tail]
   foreach inst $order {
     set input [$inst findITerm SI]
     $input disconnect
-    $input connect $previous
+    $input connect [link_net $previous $driver_center [center $inst]]
     set previous [[$inst findITerm QN] getNet]
+    set driver_center [center $inst]
     dict with chains $chain {lappend members [plain_name $inst]}
   }
+  if {![string match *dbBTerm* $exit_term]} {
+    set exit_center [center [$exit_term getInst]]
+  } else {
+    set box [$exit_term getBBox]
+    set exit_center [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+  }
+  set exit_net [link_net $previous $driver_center $exit_center]
   $exit_term disconnect
-  $exit_term connect $previous
+  $exit_term connect $exit_net
   puts "eco: chain $chain takes [llength $order] new registers, [llength [dict get $chains $chain members]] in all"
+}
+
+# The link buffers are legalized as the other new cells were, into fill taken out around their drivers, with every
+# other cell locked.
+if {[llength $link_buffers]} {
+  set statuses {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $link_buffers $inst] < 0 && [$inst getPlacementStatus] ni {NONE UNPLACED}} {
+      dict set statuses $inst [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set placed 0
+  foreach scale {1 2 4 8} {
+    foreach inst $link_buffers {
+      lassign [dict get $link_position $inst] x y
+      set width [[$inst getMaster] getWidth]
+      set left [expr {$x - $scale * $width}]
+      set right [expr {$x + $scale * $width}]
+      set bottom [expr {$y - 1.5 * $scale * $row_height}]
+      set top [expr {$y + 1.5 * $scale * $row_height}]
+      for {set row [expr {int(floor($bottom / $row_height)) - 1}]} {$row * $row_height < $top} {incr row} {
+        if {![dict exists $fill_rows $row]} continue
+        foreach cell [dict get $fill_rows $row] {
+          if {[dict exists $removed $cell]} continue
+          set box [$cell getBBox]
+          if {[$box xMax] > $left && [$box xMin] < $right && [$box yMax] > $bottom && [$box yMin] < $top} {
+            if {[near_clock $box]} {
+              incr kept
+              dict set removed $cell 0
+            } else {
+              dict set removed $cell 1
+              dict unset statuses $cell
+              odb::dbInst_destroy $cell
+              incr count
+            }
+          }
+        }
+      }
+    }
+    foreach inst $link_buffers {
+      lassign [dict get $link_position $inst] x y
+      $inst setLocation [expr {int($x - [[$inst getMaster] getWidth] / 2)}] [expr {int($y - $row_height / 2)}]
+      $inst setPlacementStatus PLACED
+    }
+    if {![catch {detailed_placement} message]} {
+      set placed 1
+      break
+    }
+    puts "eco: link buffers found no room with windows of $scale times the cell, the windows are doubled"
+  }
+  dict for {inst status} $statuses {
+    $inst setPlacementStatus $status
+  }
+  if {!$placed} {
+    error "eco: the link buffers found no room"
+  }
+  puts "eco: [llength $link_buffers] link buffers placed, $count fill cells removed in all"
 }
 
 set channel [open $flow_dir/scan_chains.txt w]
