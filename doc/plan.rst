@@ -836,17 +836,23 @@ it does (four times the first size on run 44's routed database). Fill beside an 
 stays, so that no new cell lands where those fixed wires reach their pins. Fill goes back into the gaps that the new
 cells leave.
 
-Each new register is a scan flop (SDFH of the synthesized drive) and hangs on the clk_core leaf net, of those that
-clock the existing counters, whose driver is nearest. No clock buffer is added. Its SE pin joins the scan-enable net
-of the nearest existing clk_core scan flop, within the flow's fanout limit of 64, so that the ``scan_en`` port still
-drives only its input buffer and its load in the timing model stays release 1.1's. Tying the SE pins to the port's
-own net instead, as run 48's first route did, put 33 more pins and 57.5 fF on the port, and left the clock gates'
-scan-enable paths at -11.6 ps of setup at SS in the flow's timing. The new flops join the ends of the
-clk_core chains, nearest chain end first: every chain is first brought up to the shortest length that holds all the
-flops, then the rest go to the nearest chain below the longest, so the clk_core chains stay within one flop of each
-other and each still ends on its own ``scan_out`` (E4). Within a chain the flops follow in order of distance from the
-old end. The scan output of each chain moves from the old last flop to the new one, on the pin of the output buffer
-where there is one.
+Each new register is a scan flop (SDFH of the synthesized drive) and hangs on the clk_core leaf net, of those that clock
+the existing counters, whose driver is nearest. No clock buffer is added. Its SE pin joins the scan-enable net of the
+nearest existing clk_core scan flop, within the flow's fanout limit of 64, so that the ``scan_en`` port still drives
+only its input buffer and its load in the timing model stays release 1.1's. Tying the SE pins to the port's own net
+instead, as run 48's first route did, put 33 more pins and 57.5 fF on the port, and left the clock gates' scan-enable
+paths at -11.6 ps of setup at SS in the flow's timing. The new flops join the ends of the clk_core chains, nearest chain
+end first: every chain is first brought up to the shortest length that holds all the flops, then the rest go to the
+nearest chain below the longest, so the clk_core chains stay within one flop of each other and each still ends on its
+own ``scan_out`` (E4). Within a chain the flops follow in order of distance from the old end. The scan output of each
+chain moves from the old last flop to the new one, on the pin of the output buffer where there is one. A link longer
+than 40 um, from a chain's old end to its first new flop or from its last new flop to the ``scan_out`` buffer, gets an
+LVT BUFx4 beside its driver, legalized into fill like the other new cells, because the new flops lie near the counters
+and the chain ends anywhere. Without those buffers run 48's build had 70 pins over the 320 ps slew limit at SS, many of
+them on links driven by release 1.1's SDFHx1 chain ends, which have no room to grow. The dry run on run 46's database
+gives 30 links of 42 to 203 um, 389 cells in all and 1,807 nets to route again, and with placement parasitics 5 pins
+over the limit, on the counter's own nets and a link buffer's load, which the repair stage can mend by sizing the new
+cells; without the buffers the same estimate gives 74.
 
 Routing and repair
 ------------------
@@ -871,8 +877,8 @@ abstract already.
 
 The repair after the route cannot mend the long scan links within the ECO's bounds: from release 1.1's chain ends,
 whose SDFHx1 drivers have no room to grow, to the new flops, and from the new chain ends to the ``scan_out`` buffers.
-On run 48's routed database it left 18 pins over the limit on them. Those links are to be buffered by the ECO script
-before the route. This is open.
+On run 48's routed database it left 18 pins over the limit on them, so the ECO script buffers those links before the
+route (above). No route has run with the link buffers yet.
 
 The bound on rerouted nets is the number of nets whose wires the ECO removes on purpose: 1,615 from the ECO script (468
 nets on a new cell or with changed pins, and 1,147 more with a wire over a new cell) and 25 from the repair stage around

@@ -85,16 +85,16 @@ The same three items failed in shift mode. Every other check passed: frozen, goa
 nets rerouted 1,570, setup and hold), equiv and rtl against the patched sources, bench, mutants, coverage and faults on
 the patched copy, DRC on the default draw of 85 windows, LVS, routing, power and drop. Its main figures:
 
-===============================  ================  ==============================
-Figure                           Run 48 (ECO)      Release 1.1 (run 48's sign-off)
-===============================  ================  ==============================
-setup slack, SS                  16.5 ps           17.1 ps
-hold slack, FF                   13.7 ps           13.7 ps
-synthesized cells                60,356            60,047
-placed cells                     69,944            69,584
-power                            73.25 mW          73.18 mW
-clock latency, skew, port skew   279.0, 56.5, 32.5  278.7, 55.1, 32.4 ps
-===============================  ================  ==============================
+==============================  ====================  ===============================
+Figure                          Run 48 (ECO)          Release 1.1 (run 48's sign-off)
+==============================  ====================  ===============================
+setup slack, SS                 16.5 ps               17.1 ps
+hold slack, FF                  13.7 ps               13.7 ps
+synthesized cells               60,356                60,047
+placed cells                    69,944                69,584
+power                           73.25 mW              73.18 mW
+clock latency, skew, port skew  279.0, 56.5, 32.5 ps  278.7, 55.1, 32.4 ps
+==============================  ====================  ===============================
 
 The record that the run wrote was not kept, because the build fails.
 
@@ -130,8 +130,29 @@ the same with ``-max_wire_length 60``, twice   764 buffers on 632 nets over the 
 
 So the repair after the route cannot mend the scan links within the ECO's bounds: their drivers are release 1.1's
 SDFHx1 flops with no room to grow, and the long wire is the link itself. The fix belongs in the ECO script, before the
-route: a buffer on each long scan link (beside the old chain end, and before each ``scan_out`` buffer) and the new
-flops sized for their loads, which is about 30 cells within the 41 left under the bound. It is not done yet.
+route.
+
+Scan link buffers
+=================
+
+From commit e14f2d6 the ECO script gives each scan link longer than 40 um an LVT BUFx4 beside its driver: from a
+chain's old end to its first new flop, and from its last new flop to the ``scan_out`` buffer. Its dry run
+(``EDIT_ONLY=1``) on run 46's final database, 3.6 minutes::
+
+   eco: scan link of 41.9 um from _001783_ gets eco_frame_link_1
+   ...
+   eco: scan link of 203.1 um from eco_frame_net_154 gets eco_frame_link_30
+   eco: link buffers found no room with windows of 1 times the cell, the windows are doubled
+   eco: 30 link buffers placed, 1790 fill cells removed in all
+   eco: 1807 nets routed again, 1309 of them for wires over the new cells
+
+Every clk_core chain has two links over 40 um (42 to 203 um), so the edit grows to 389 cells, 11 under the bound of
+400 before the repair stage's buffers, and the nets to route again to 1,807. With placement parasitics at SS, the
+edited database without the link buffers has 74 pins over the slew limit and with them 5 (``eco_frame_322/A``
+332 ps, ``eco_frame_45/B`` 325 ps, ``frame_count[13]_reg/SI`` 321 ps, ``output352/A`` 321 ps,
+``frame_pulse_reg/D`` 321 ps), all driven by new cells, which the repair stage may size and move. The route has not
+run with the link buffers, so whether they route, and what the repair stage leaves, is not known. The bound on
+rerouted nets (1,640, from this run's build) no longer holds for it and is to be set again.
 
 Not run
 =======
