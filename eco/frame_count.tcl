@@ -124,68 +124,77 @@ proc near_clock {box} {
   return 0
 }
 
-# Every other cell is locked, and only the new cells are legalized. Where the targets crowd, the fill inside the
-# first windows does not hold the cells, so the windows are doubled until it does.
+# Every other cell is locked, and only the given new cells are legalized, each into fill taken out within a window
+# around its target. Where the targets crowd, the fill inside the first windows does not hold the cells, so the
+# windows are doubled until it does. Fill beside an upper clock net's wires stays. The legalization of the new cells
+# and that of the scan link buffers below share this.
 set fill_rows {}
 foreach cell $fill {
   dict lappend fill_rows [expr {[[$cell getBBox] yMin] / $row_height}] $cell
 }
-set statuses {}
-foreach inst [$block getInsts] {
-  if {![dict exists $is_added $inst] && [$inst getPlacementStatus] ni {NONE UNPLACED}} {
-    dict set statuses $inst [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
-  }
-}
-
 set removed {}
 set kept 0
 set count 0
-set placed 0
-foreach scale {1 2 4 8} {
-  foreach inst $added {
-    lassign [dict get $position $inst] x y
-    set width [[$inst getMaster] getWidth]
-    set left [expr {$x - $scale * $width}]
-    set right [expr {$x + $scale * $width}]
-    set bottom [expr {$y - 1.5 * $scale * $row_height}]
-    set top [expr {$y + 1.5 * $scale * $row_height}]
-    for {set row [expr {int(floor($bottom / $row_height)) - 1}]} {$row * $row_height < $top} {incr row} {
-      if {![dict exists $fill_rows $row]} continue
-      foreach cell [dict get $fill_rows $row] {
-        if {[dict exists $removed $cell]} continue
-        set box [$cell getBBox]
-        if {[$box xMax] > $left && [$box xMin] < $right && [$box yMax] > $bottom && [$box yMin] < $top} {
-          if {[near_clock $box]} {
-            incr kept
-            dict set removed $cell 0
-          } else {
-            dict set removed $cell 1
-            dict unset statuses $cell
-            odb::dbInst_destroy $cell
-            incr count
+proc legalize {cells position retry failure} {
+  global block fill_rows removed kept count row_height
+  set moving {}
+  foreach inst $cells {
+    dict set moving $inst 1
+  }
+  set statuses {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $moving $inst] && [$inst getPlacementStatus] ni {NONE UNPLACED}} {
+      dict set statuses $inst [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set placed 0
+  foreach scale {1 2 4 8} {
+    foreach inst $cells {
+      lassign [dict get $position $inst] x y
+      set width [[$inst getMaster] getWidth]
+      set left [expr {$x - $scale * $width}]
+      set right [expr {$x + $scale * $width}]
+      set bottom [expr {$y - 1.5 * $scale * $row_height}]
+      set top [expr {$y + 1.5 * $scale * $row_height}]
+      for {set row [expr {int(floor($bottom / $row_height)) - 1}]} {$row * $row_height < $top} {incr row} {
+        if {![dict exists $fill_rows $row]} continue
+        foreach cell [dict get $fill_rows $row] {
+          if {[dict exists $removed $cell]} continue
+          set box [$cell getBBox]
+          if {[$box xMax] > $left && [$box xMin] < $right && [$box yMax] > $bottom && [$box yMin] < $top} {
+            if {[near_clock $box]} {
+              incr kept
+              dict set removed $cell 0
+            } else {
+              dict set removed $cell 1
+              dict unset statuses $cell
+              odb::dbInst_destroy $cell
+              incr count
+            }
           }
         }
       }
     }
+    foreach inst $cells {
+      lassign [dict get $position $inst] x y
+      $inst setLocation [expr {int($x - [[$inst getMaster] getWidth] / 2)}] [expr {int($y - $row_height / 2)}]
+      $inst setPlacementStatus PLACED
+    }
+    if {![catch {detailed_placement} message]} {
+      set placed 1
+      break
+    }
+    puts "eco: $retry with windows of $scale times the cell, the windows are doubled"
   }
-  foreach inst $added {
-    lassign [dict get $position $inst] x y
-    $inst setLocation [expr {int($x - [[$inst getMaster] getWidth] / 2)}] [expr {int($y - $row_height / 2)}]
-    $inst setPlacementStatus PLACED
+  dict for {inst status} $statuses {
+    $inst setPlacementStatus $status
   }
-  if {![catch {detailed_placement} message]} {
-    set placed 1
-    break
+  if {!$placed} {
+    error "eco: $failure"
   }
-  puts "eco: legalization failed with windows of $scale times the cell, the windows are doubled"
 }
-dict for {inst status} $statuses {
-  $inst setPlacementStatus $status
-}
-if {!$placed} {
-  error "eco: the new cells found no room"
-}
+legalize $added $position "legalization failed" "the new cells found no room"
 puts "eco: $count fill cells removed, $kept kept beside upper clock wires"
 set moved 0.0
 foreach inst $added {
@@ -239,6 +248,22 @@ dict for {net load} $leaf_load {
   puts "eco: clock leaf [$net getName] drives [expr {$load - 1}] pins"
 }
 
+# scan chains
+# The new registers join the ends of the clk_core chains, nearest chain end first, so that every chain stays
+# within one register of the others and still ends on its own scan_out.
+set chains {}
+set channel [open $::env(START_CHAINS)]
+set chain -1
+foreach line [split [read $channel] \n] {
+  if {[regexp {^chain (\d+) (\S+) (\d+)$} $line -> chain clock length]} {
+    dict set chains $chain clock $clock
+    dict set chains $chain members {}
+  } elseif {$line ne ""} {
+    dict with chains $chain {lappend members $line}
+  }
+}
+close $channel
+
 # scan enable
 # The edit ties each new register's SE pin to the scan_en port's own net, which in release 1.1 drives only the port
 # buffer. Each SE pin moves to the scan-enable net of the nearest existing scan flop on clk_core instead, as long as
@@ -247,16 +272,11 @@ dict for {net load} $leaf_load {
 set enable_nets {}
 set enable_load {}
 set core_chain_members {}
-set channel [open $::env(START_CHAINS)]
-set in_core 0
-foreach line [split [read $channel] \n] {
-  if {[regexp {^chain \d+ (\S+) \d+$} $line -> clock]} {
-    set in_core [expr {$clock eq "clk_core"}]
-  } elseif {$line ne "" && $in_core} {
-    lappend core_chain_members $line
+dict for {chain info} $chains {
+  if {[dict get $info clock] eq "clk_core"} {
+    lappend core_chain_members {*}[dict get $info members]
   }
 }
-close $channel
 set flops {}
 foreach name $core_chain_members {
   set inst [instance $name]
@@ -292,22 +312,6 @@ foreach net [dict keys $enable_nets] {
   puts "eco: scan-enable net [$net getName] drives [expr {[dict get $enable_load $net] - 1}] pins"
 }
 puts "eco: the scan_en port drives [llength [$scan_enable getITerms]] pins"
-
-# scan chains
-# The new registers join the ends of the clk_core chains, nearest chain end first, so that every chain stays
-# within one register of the others and still ends on its own scan_out.
-set chains {}
-set channel [open $::env(START_CHAINS)]
-set chain -1
-foreach line [split [read $channel] \n] {
-  if {[regexp {^chain (\d+) (\S+) (\d+)$} $line -> chain clock length]} {
-    dict set chains $chain clock $clock
-    dict set chains $chain members {}
-  } elseif {$line ne ""} {
-    dict with chains $chain {lappend members $line}
-  }
-}
-close $channel
 
 set core_chains {}
 set total [llength $registers]
@@ -451,58 +455,7 @@ foreach chain $core_chains {
 # The link buffers are legalized as the other new cells were, into fill taken out around their drivers, with every
 # other cell locked.
 if {[llength $link_buffers]} {
-  set statuses {}
-  foreach inst [$block getInsts] {
-    if {[lsearch -exact $link_buffers $inst] < 0 && [$inst getPlacementStatus] ni {NONE UNPLACED}} {
-      dict set statuses $inst [$inst getPlacementStatus]
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  set placed 0
-  foreach scale {1 2 4 8} {
-    foreach inst $link_buffers {
-      lassign [dict get $link_position $inst] x y
-      set width [[$inst getMaster] getWidth]
-      set left [expr {$x - $scale * $width}]
-      set right [expr {$x + $scale * $width}]
-      set bottom [expr {$y - 1.5 * $scale * $row_height}]
-      set top [expr {$y + 1.5 * $scale * $row_height}]
-      for {set row [expr {int(floor($bottom / $row_height)) - 1}]} {$row * $row_height < $top} {incr row} {
-        if {![dict exists $fill_rows $row]} continue
-        foreach cell [dict get $fill_rows $row] {
-          if {[dict exists $removed $cell]} continue
-          set box [$cell getBBox]
-          if {[$box xMax] > $left && [$box xMin] < $right && [$box yMax] > $bottom && [$box yMin] < $top} {
-            if {[near_clock $box]} {
-              incr kept
-              dict set removed $cell 0
-            } else {
-              dict set removed $cell 1
-              dict unset statuses $cell
-              odb::dbInst_destroy $cell
-              incr count
-            }
-          }
-        }
-      }
-    }
-    foreach inst $link_buffers {
-      lassign [dict get $link_position $inst] x y
-      $inst setLocation [expr {int($x - [[$inst getMaster] getWidth] / 2)}] [expr {int($y - $row_height / 2)}]
-      $inst setPlacementStatus PLACED
-    }
-    if {![catch {detailed_placement} message]} {
-      set placed 1
-      break
-    }
-    puts "eco: link buffers found no room with windows of $scale times the cell, the windows are doubled"
-  }
-  dict for {inst status} $statuses {
-    $inst setPlacementStatus $status
-  }
-  if {!$placed} {
-    error "eco: the link buffers found no room"
-  }
+  legalize $link_buffers $link_position "link buffers found no room" "the link buffers found no room"
   puts "eco: [llength $link_buffers] link buffers placed, $count fill cells removed in all"
 }
 
