@@ -323,7 +323,7 @@ eco-views-commit: $(ECO_TEXT_VIEWS)
 ECO_RULE_INPUTS = ODB=$(ECO_FLOW)/6_final.odb NETLIST=$(ECO_FLOW)/1_synth.v CHAINS=$(ECO_FLOW)/scan_chains.txt \
   SLICES=$(FLOW_DIR)/slice_columns.txt
 
-eco-checks: $(ECO_FLOW)/6_final.odb $(ECO_VIEWS)
+eco-checks: $(ECO_FLOW)/6_final.odb $(ECO_FLOW)/1_synth.v $(ECO_VIEWS)
 	status=0; \
 	$(ECO_RULE_INPUTS) $(OPENROAD) scripts/check_rules.tcl 2>&1 | tee $(ECO_FLOW)/logs/check_rules_final.log || status=1; \
 	$(ECO_RULE_INPUTS) ROUTED=1 scripts/check_rules_bad.sh 2>&1 | tee $(ECO_FLOW)/logs/check_rules_final_bad.log || status=1; \
@@ -343,7 +343,8 @@ eco-checks: $(ECO_FLOW)/6_final.odb $(ECO_VIEWS)
 	! scripts/lef_compare.sh --bad views/verden_sra.lef $(ECO_FLOW)/views/verden_sra.lef || status=1; \
 	exit $$status
 
-eco-signoff: $(ECO_FLOW)/6_final.gds $(ECO_VIEWS)
+# the ECO's configuration reads the patched copy's design file and its synthesis as well as the routed block
+eco-signoff: $(ECO_DIR)/design.json $(ECO_FLOW)/1_synth.v $(ECO_FLOW)/6_final.gds $(ECO_VIEWS)
 	status=0; \
 	signoff run signoff/verden_sra_eco.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) eco-checks || status=1; \
