@@ -75,6 +75,8 @@ Run  Date   Commit   Stage reached              Cells    Setup WNS  TNS       Ho
 47   12-24  7bc1425  ECO route: 0 in 5 passes   +359     -          -         -         -         -    -         r046_rebuild_eco_route
 48   12-24  b7f6aa0  1.1 release bars: PASS     -        +17.1 ps   -         +13.7 ps  -         0    -         r048_eco_first_build
 48   12-24  a10fc7e  ECO final, views           +360     +16.5 ps   0         +13.7 ps  -         0    8,511.5   r048_eco_first_build
+49   12-26  c4d8d35  1.1 sign-off PASS          69,584   +17.1 ps   0         +13.7 ps  0         0    8,471     r049_make_signoff
+49   12-26  c4d8d35  ECO sign-off FAIL          +395     +17.0 ps   0         +13.7 ps  -         0    8,515.6   r049_make_signoff
 ===  =====  =======  =========================  =======  =========  ========  ========  ========  ===  ========  ======================
 
 Runs 3 to 6 used the TILE = 32 netlist of run 2, elaborated from RTL that still sized the tap table for 64 taps. Runs 7
@@ -119,5 +121,8 @@ whose router passes after the edit went from 3,416 violations to 0 in five passe
 stopped in its fill step, before it wrote the routed database. Run 48 found run 46's build still in the cache: its first row is release 1.1's
 sign-off under the release bars on that build at b7f6aa0, and its second the ECO's build on it, routed at a10fc7e and
 repaired at e2d88b9 (one RVT hold buffer and two RVT swaps), whose sign-off at e02c310 failed only on slew (70 pins at
-SS); the DRC column of that row is the router's and the default draw's.
+SS); the DRC column of that row is the router's and the default draw's. Run 49 is the steps of ``make signoff`` at
+c4d8d35 on a clean clone with an empty build folder on a new machine, in three make calls, so that release 1.1's
+sign-off and the ECO's build ran side by side. Release 1.1 passed again. The ECO's sign-off failed on the committed
+views, the bound on rerouted nets and its missing record row.
 
