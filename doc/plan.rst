@@ -878,14 +878,15 @@ abstract already.
 The repair after the route cannot mend the long scan links within the ECO's bounds: from release 1.1's chain ends,
 whose SDFHx1 drivers have no room to grow, to the new flops, and from the new chain ends to the ``scan_out`` buffers.
 On run 48's routed database it left 18 pins over the limit on them, so the ECO script buffers those links before the
-route (above). No route has run with the link buffers yet.
+route (above). With them, run 49's route converged and its sign-off found no pin over the slew limit.
 
 The bound on rerouted nets is the number of nets whose wires the ECO removes on purpose: 1,615 from the ECO script (468
 nets on a new cell or with changed pins, and 1,147 more with a wire over a new cell) and 25 from the repair stage around
 its one hold buffer, 1,640 in all (run 48, before the repair stage was reworked; the bound is set again from the first
 build that signs off). The router may change other nets' wires where it repairs violations, and a count above the nets
 that were opened would show that it spread beyond them, which is what finding E1 guards against. The sign-off command
-measured 1,570 rerouted nets in run 48.
+measured 1,570 rerouted nets in run 48. In run 49 the ECO script opened 1,807 nets with the link buffers and the repair
+stage 120 around its six buffers, and the command measured 1,824, so the bound is not met.
 
 Sign-off of the ECO
 -------------------
