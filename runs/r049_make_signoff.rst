@@ -109,6 +109,11 @@ line 2 on, 1,892 lines). The ECO's sign-off and own checks ended at 09:14.
 Open
 ====
 
-The four misses stand in signoff/pending with these figures. None of them was worked on in this run. No DRC draw
-beyond the default one has run on release 1.2's GDS, and no sign-off of release 1.1 under the release bars has run
-with these pending rows in place.
+The four misses stand in signoff/pending with these figures. With those rows in place, the ECO's sign-off at d847020
+on the same build (``-j 8``, 16 minutes) gave::
+
+   SIGNOFF OPEN verden_sra_eco (not signed off): 29 passed; open: rebuilt, goals, record; not applicable:
+   antenna, levels
+
+None of the four was worked on in this run. No DRC draw beyond the default one has run on release 1.2's GDS, and no
+sign-off of release 1.1 under the release bars has run with these pending rows in place.
